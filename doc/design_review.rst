@@ -1,0 +1,123 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, and again after a second reading of the plan
+raised four more cases (S1 to S4). Each finding below was worked through a concrete case, the plan was changed, and the
+change is in the specification (:doc:`plan`). The last column names the bench run (``+test=NAME``), assertion or layout
+run that covers the finding. A finding whose test or run has not passed yet is listed as open in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - Merge reads slot k on bank k mod 4 and writes 5 cycles later. A one-cycle input gap between two runs makes the
+       second run's reads of slots 0 to 3 meet the first run's writes of slots 4 to 7 on the same banks.
+     - high
+     - The bank of each merge read comes from a free-running two-bit cycle counter, and the write follows its read by
+       5 cycles, which is not a multiple of 4.
+     - ``gaps`` (random gaps of 1 to 3 cycles at every beat), the bank-port assertions, ``workload``
+   * - R2
+     - With a read lag of 5, a blur lane that moves to a line whose first vertex has the other bank bit 0 reads and
+       writes one bank in the same cycle. Stalling there would take blur to about 17,400 cycles at 8 iterations.
+     - high
+     - Serpentine walk. Both lanes take the next line in reverse whenever going forward would repeat the bank bit 0 of
+       the previous read.
+     - Bank-port assertions over every tile at 8 iterations, and the measured tile rate in ``workload``
+   * - R3
+     - Supply via stacks from an M9 strap land on reserved M7 tracks at every rail, leaving the chip about 27% of M7
+       instead of a third.
+     - high
+     - Reserved M7 bands over one third of the core width are created as obstructions before the power grid, and via
+       stacks stand only between bands.
+     - Floorplan check (no block shape on a band), LEF abstract with the bands open
+   * - R4
+     - A single hand-off register takes run j+1 at h+8 while slots 5 to 7 of run j are still being added, so run j+1's
+       sums land in run j's vertices.
+     - medium
+     - Two-entry hand-off queue, and each read carries its own bin's sums and count down the merge pipeline.
+     - ``merge`` (neighbouring cells differ only in the bins of slots 5 to 7), ``workload``
+   * - R5
+     - The platform's models of both SRAMs are an empty black box or OR new data into the word, so the clear leaves X
+       and merge stores old | (old + sum).
+     - medium
+     - Behavioural models of both macros with the same pins, overwrite on write and one cycle of read latency, named as
+       the macros' models in the sign-off configuration.
+     - Every bench run on RTL and netlists (a merge result depends on overwrite)
+   * - R6
+     - With ``dep_tready`` low through reset, a gated output register never loads its reset value; a ready that rises
+       in reset accepts a beat on the reset edge.
+     - medium
+     - The clock gate wrapper ORs the unit reset into its enable, registered ready and valid outputs are held low in
+       reset, ``pready`` is low until the APB logic is out of reset.
+     - ``core_reset`` with the sink stalled, ``apb_reset``, the four-state reset simulation
+   * - R7
+     - ``rst_n`` alone at guide beat 6,000 leaves the source with 10,384 beats of the tile, which slice would take as
+       the next tile.
+     - medium
+     - ``lum_tuser[0]`` marks the first guide beat of a tile, and the guide port drops beats until one carries it after
+       a reset or framing error.
+     - ``core_reset``, ``framing`` (``lum_tlast`` early and late)
+   * - R8
+     - ITERATIONS is written as 2 and ``rst_n`` pulses alone. The core copy returns to its default and the next tile is
+       blurred with the wrong count.
+     - medium
+     - The APB side repeats the settings transfer whenever one completes, and no tile enters blur until one transfer has
+       completed since the core reset.
+     - ``iterations``
+   * - R9
+     - Two rows of banks leave a 35 um middle band of about 1,000 horizontal tracks for about 1,860 crossbar wires.
+     - medium
+     - Two vertical bank columns around an engine column, crossbar on M5 and M6 over the banks, only the used record
+       bits routed.
+     - Global route after placement (overflow on M4 to M6)
+   * - R10
+     - In shift mode the ICG passes no edge in the timer when its test enable is held at 1, so a flow that holds
+       ``scan_en`` repairs no hold behind clock gates.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free, and the sign-off modes hold it by case analysis.
+     - Sign-off hold in ``shift`` at the fast corner, scan shift simulation
+   * - R11
+     - A core reset between a status request and its capture on the APB side clears the data register mid-capture.
+     - low
+     - The data-hold registers of both crossings have no reset and load only when a transfer starts.
+     - ``status``
+   * - R12
+     - Macro input hold of 50 ps on 2,404 inputs needs about 12,000 delay cells if the input registers are clocked
+       with the macros.
+     - low
+     - SRAM clock pins are clocked earlier than their input registers, paid for by the read path's slack, and the
+       remaining hold buffers are counted in the cell count and Vt shares.
+     - Hold-buffer count after the clock tree, Vt shares
+   * - S1
+     - Three tiles are in flight, so after ``rst_n`` alone the pixel port resumes at tile 13 and the guide port at tile
+       11. Slice pairs them, and every later tile is two off with valid bits set. A lost header gives an offset of one.
+     - high
+     - A 4-bit tile tag in the pixel header (bits 15:12) and in ``lum_tuser[4:1]``. Slice drops tables older than the
+       guide tile and answers guide tiles older than the table with invalid depth.
+     - ``tags``, ``core_reset``
+   * - S2
+     - An early ``pix_tlast`` leaves partial sums in the buffer. A second tile splatted into it wraps the 9-bit counts.
+     - medium
+     - Every started tile passes through blur and decide with its results forced invalid, so its last pass clears the
+       buffer and each header yields one result table.
+     - ``framing``
+   * - S3
+     - Slice blends a valid bin with an invalid one, and the plan gives neither the value nor the valid bit.
+     - medium
+     - With weight 0 the lower bin alone is used. Otherwise both valid bins are blended, a single valid bin is used
+       alone, and the pixel is invalid when neither is valid.
+     - ``extremes`` (guide sweep over sparse cells), model unit tests
+   * - S4
+     - A four-cycle ``rst_n`` pulse while the APB side is about to capture a status transfer lets the core start a new
+       transfer that reloads the data register during that capture.
+     - low
+     - After ``rst_n`` the status request stays low until the 256-cycle buffer clear is done (about 21 ``pclk``
+       periods) and the synchronized acknowledge is low. The APB side waits 4 ``pclk`` cycles after ``presetn`` in
+       the same way.
+     - ``status``

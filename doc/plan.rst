@@ -1,0 +1,436 @@
+Kyllini-SDE specification
+=========================
+
+Kyllini-SDE is the bilateral-grid stereo depth engine of the 16-camera capture processor. It takes rectified left and
+right luma, two pixels a cycle, builds a cost volume on a bilateral grid, blurs it, picks a sub-pixel disparity for
+each grid vertex and slices the result back to pixels against a guide luma stream. The method is the bilateral-space stereo of "Exploring
+Computation-Communication Tradeoffs in Camera Systems", section "Case study: real-time virtual reality video",
+subsections "Depth maps from bilateral-space stereo" and "BSSA accelerator design on FPGAs" (splat, blur, slice). The engine is one hard macro on ASAP7, ``kyllini_sde``, implemented flat with ten SRAM macros, and the die has
+four instances of it. Each instance serves four adjacent camera pairs of 3840 by 2160 pixels at 60 frames a second,
+interleaved by tile. The core clock ``clk`` runs at 1.188 GHz (841.7 ps), twice the cameras' 594 MHz pixel clock.
+
+Ports, stream formats and registers are specified in :doc:`interface`. This document gives the arithmetic, the tile
+pipeline, the memories, clocking and resets, and the floorplan with the derivation of its sizes.
+
+Parameters and sizes
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - ``CANDIDATES`` (C)
+     - 16 (legal 12 to 16)
+     - Disparity candidates per vertex. The search range follows it, the tile rate does not.
+   * - Tile
+     - 256 x 128 pixels
+     - 128 beats of two pixels per row, 16,384 beats per tile
+   * - Grid cell
+     - 16 x 16 pixels
+     - 16 x 8 cells per tile
+   * - Luma bins
+     - 8
+     - bin ``L >> 5``, centres at 16 + 32 b
+   * - Vertices per tile
+     - 1,024
+     - 16 x 8 x 8
+   * - Cost field
+     - 14 bits
+     - a cell has 256 pixels of cost at most 63, so a sum is at most 16,128 < 16,384
+   * - Count field
+     - 9 bits
+     - at most 256 pixels per vertex
+   * - Vertex record
+     - 14 C + 9 bits
+     - 233 bits at C = 16, one 256-bit word; the 23 upper bits are written as 0 and never routed
+   * - Run sum
+     - 10 bits
+     - a run holds 16 pixels of cost at most 63, so a sum is at most 1,008
+   * - Run increment
+     - 7 bits
+     - two pixels of one beat, at most 126
+   * - Run count
+     - 5 bits
+     - at most 16
+
+Arithmetic
+----------
+
+Every value is an unsigned integer unless stated, and every operation is exact. The Python model in ``model/``
+implements this section, and the testbench compares the design with it bit for bit.
+
+Cost
+~~~~
+
+For pixel x of row y and candidate d (0 to C - 1) the cost is ``min(|L[x] - R[max(x - d, 0)]|, 63)``, with L and R the
+left and right luma of the same row of the same tile. The right image arrives already shifted by the tile's base
+disparity B, so candidate d stands for disparity B + d. A candidate that falls left of the tile's first column takes
+that column's right sample. The cost unit keeps the last 16 right samples of the row in a shift register, which
+restarts at column 0.
+
+Splat
+~~~~~
+
+Each pixel goes to vertex (cx, cy, b) = (x >> 4, y >> 4, L >> 5), which is its nearest vertex, since bin centres lie
+at 16 + 32 b. Every cost field S[d] of that vertex grows by the pixel's cost for d, and its count N grows by 1. The
+buffer holds zeros before a tile starts, so after the tile S[d] is the sum of the costs of the vertex's pixels.
+
+A run is the 16 pixels of one row inside one cell, which is 8 beats. The accumulate loop is one cycle. The bin decode
+and the sum of the two pixels' costs for each bin are computed one stage ahead and registered, so the loop adds a
+7-bit increment into a 10-bit run sum with its bin enable. At the end of a run the sums of all 8 bins and their counts
+move to a two-entry hand-off queue and the accumulators reload on the next run's first beat. Splat merge then adds
+each non-empty bin's sums into the vertex record by read-modify-write (see `Merge schedule`_).
+
+Blur
+~~~~
+
+Blur runs ITERATIONS iterations (1 to 8). An iteration is a pass along x (lines of 16 vertices), then along y (lines
+of 8), then along the luma axis (lines of 8). A pass replaces every field of every vertex (each S[d] and N) by
+
+   out[i] = (a[i - 1] + 2 a[i] + a[i + 1] + 2) >> 2
+
+from the values before the pass, with a[-1] = a[0] and a[n] = a[n - 1] at the ends of the line. This is the filter
+[1 2 1] / 4 rounded half up with edges replicated. A result never exceeds the largest of its inputs, so the fields
+keep their widths. The last pass of the last iteration sends each vertex to decide and writes zeros in its place, so
+the buffer goes back to splat cleared.
+
+Decide
+~~~~~~
+
+For each vertex after the last pass:
+
+#. The vertex is valid when its blurred count N is not zero and its tile is good. A tile is good when its pixel
+   stream had no framing error and its base disparity satisfies B <= 4096 - C.
+#. d* is the lowest index of the minimum of S[0] to S[C - 1].
+#. If d* is 0 or C - 1, the offset is 0. Otherwise, with a = S[d* - 1], m = S[d*] and c = S[d* + 1], the numerator is
+   a - c (signed) and the denominator 2 (a - 2 m + c). The denominator is always positive, because a > m by the
+   lowest-index rule and c >= m. The offset is 16 (a - c) / (2 (a - 2 m + c)) truncated toward zero, which lies in
+   -7 to 8.
+#. The disparity is D = 16 (B + d*) + offset, an unsigned 12.4 number. With B <= 4096 - C it stays within 16 bits and
+   never goes below 0, because the offset is 0 at d* = 0.
+#. An invalid vertex stores D = 0 and valid 0.
+
+Decide writes a result-table word when it has the four bins of one half of a cell (see `Result tables`_).
+
+Slice
+~~~~~
+
+Slice works on the cell that contains the pixel and on the two bins around the guide luma L:
+
+* L < 16: lower bin 0, weight 0.
+* L >= 240: lower bin 7, weight 0.
+* Otherwise p = L - 16, lower bin lo = p >> 5 and weight w = p & 31.
+
+With weight 0 the pixel takes the lower bin's disparity and valid bit. With weight w > 0 and upper bin hi = lo + 1,
+the pixel is ((32 - w) D_lo + w D_hi + 16) >> 5 when both bins are valid, the valid bin's disparity when only one
+is, and invalid (disparity 0) when neither is. The interpolated value fits 16 bits.
+
+Tile pipeline
+-------------
+
+Three tiles are in flight. While tile n + 2 is splatted into one tile buffer, tile n + 1 is blurred and decided from
+the other buffer into one result table, and tile n is sliced from the other table. Tile control hands a buffer or a
+table to the next stage when its owner finishes and the next stage is free, and carries each tile's base disparity,
+tag and good flag with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Resource
+     - States, in order
+   * - Tile buffer 0 and 1 (taken alternately by splat)
+     - free, splatting, full (merge drained), blurring, free (after the clearing pass)
+   * - Result table 0 and 1 (taken alternately by decide)
+     - free, deciding, ready, slicing, free
+
+Blur starts on a full buffer when the next result table is free and a settings transfer has completed since the last
+core reset. It takes ITERATIONS at that moment, so a new value applies from the next tile that enters blur.
+
+Every header starts a tile, and every started tile passes through blur and decide, even when its pixel stream ends
+early or late. Such a tile gives an all-invalid table, and its clearing pass leaves the buffer clean for the next tile.
+Each header therefore produces exactly one result table, and slice releases every table exactly once.
+
+Throughput
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles per tile
+     - Derivation
+   * - Splat
+     - 16,385
+     - one header beat and 16,384 pixel beats; merge drains while the next tile starts
+   * - Blur at 8 iterations
+     - at most 13,500
+     - 24 passes of 512 cycles (1,024 vertices, two lanes), plus a drain of the write pipeline after each pass
+   * - Slice
+     - 16,384 plus a few cycles at each table change
+     - one guide beat a cycle; the next cell's record is prefetched
+   * - Required
+     - 16,448
+     - one tile per 16,448 cycles, measured with sources always valid, the sink always ready and 8 iterations
+
+Splat leaves 63 cycles of margin, so ``pix_tready`` must stay high across a tile boundary whenever the other buffer is
+free. Blur finishes a buffer well before splat needs it again.
+
+Slice latency
+~~~~~~~~~~~~~
+
+The stitcher aligns depth to luma on a fixed delay, so the latency from an accepted guide beat to its depth beat must
+be at most 7 cycles without backpressure. The slice pipeline takes 5: the input register, the bin selection, the two
+products, the sum and rounding, and the output register. A small output FIFO absorbs backpressure, and ``lum_tready``
+counts the beats in flight, so it never depends on ``dep_tready`` in the same cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Count
+     - Use
+   * - Tile buffer 0 and 1
+     - fakeram7_256x256, single port
+     - 2 x 4 banks
+     - vertex records, one splatting and one blurring
+   * - Result table 0 and 1
+     - fakeram_256x128, single port
+     - 2
+     - decided vertices, one written by decide and one read by slice
+
+Bank map
+~~~~~~~~
+
+Vertex (cx, cy, b), with cx of 4 bits, cy of 3 and b of 3, lives in bank
+{cx[1] ^ cy[1] ^ b[1], cx[0] ^ cy[0] ^ b[0]} at address {cy, cx, b[2]}. Stepping one vertex along any axis flips bank
+bit 0, and adding 2 to any coordinate flips bank bit 1. In the record, S[d] is at bits 14 d + 13 to 14 d and N at bits
+14 C + 8 to 14 C.
+
+Bank port timing
+~~~~~~~~~~~~~~~~
+
+Each macro has a bank port in the pin channel beside it. A request presented to the port in cycle t is registered at
+the end of t, the macro samples it at the end of t + 1, and the read data is registered at the end of t + 2, so the
+engine can use it in cycle t + 3. A read presented after a write to the same address returns the new data. Each port
+holds an assertion that it never receives two requests in one cycle.
+
+Merge schedule
+~~~~~~~~~~~~~~
+
+Merge issues at most one read a cycle. A read presented in cycle t goes to bank t mod 4 of a free-running two-bit
+counter, and the first bin of a run is the one that lives in that bank. Bins b and b ^ 4 share a bank, so the run's 8
+bins follow in 8 consecutive cycles, b[2] = 0 first. The write of a vertex is presented exactly 5 cycles after its
+read. Since 5 is not a multiple of 4, a read and a write never meet on one bank, whatever the gaps between runs. Bins
+with a run count of zero are neither read nor written. Each read carries its own bin's sums and count down the
+pipeline, so a run may enter the queue before the last write of the one before. The same vertex is next touched 128
+beats later, in the next row, so no read meets a pending write to its own address.
+
+Blur walk
+~~~~~~~~~
+
+Each of the two blur lanes reads one vertex and writes one vertex a cycle, and writes each vertex exactly 5 cycles
+after reading it. The lanes walk a pair of parallel lines in lockstep, offset by 2 in one coordinate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Line
+     - Lane 0
+     - Lane 1
+   * - x
+     - (cy, b), 16 vertices
+     - b[1] = 0
+     - b ^ 2
+   * - y
+     - (cx, b), 8 vertices
+     - b[1] = 0
+     - b ^ 2
+   * - luma
+     - (cx, cy), 8 vertices
+     - cx[1] = 0
+     - cx ^ 2
+
+The lanes therefore use opposite values of bank bit 1 in every cycle. Along a line bank bit 0 alternates, and the
+write lag of 5 is odd, so each lane reads and writes opposite values of bank bit 0. When a lane moves to its next
+line, it walks that line in reverse whenever going forward would repeat the bank bit 0 of its previous read. Lines
+have an even length, so the reversed walk restores the alternation with no stall. Four banks then serve two reads and
+two writes in every cycle. Between passes blur waits for the last write of the pass, because the next pass reads
+along another axis.
+
+Result tables
+~~~~~~~~~~~~~
+
+A result word is half a cell. Address {cy, cx, half} holds bins 4 half to 4 half + 3, bin 4 half + j in bits
+32 j + 31 to 32 j as the 16-bit disparity (bits 15:0), the valid bit (bit 16) and zeros. Decide writes at most one
+word a cycle and every word of a tile, so a table needs no clearing. Slice reads the two words of a cell once every 8
+beats, prefetching the next cell while the current one is used.
+
+After a core reset both tile buffers are cleared in 256 cycles, all 8 banks at once, before ``pix_tready`` first
+rises.
+
+SRAM timing
+~~~~~~~~~~~
+
+A read is 218 ps of access, 240 ps with the 10% derate of the typical-only view, plus wire. Read data is registered
+in the pin channel next to its macro and the crossbar to the engines takes the next stage. Write data and addresses
+leave registers in that channel too. The macro inputs need 50 ps of hold (55 ps derated) at every corner. The macro
+clock pins are clocked earlier than their input registers, which the read path's slack of about 500 ps pays for, so
+that hold is met mostly by skew. The hold buffers that remain are counted in the cell count and the Vt shares.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Functional
+     - Scan shift
+     - Relation
+   * - core
+     - ``clk``
+     - 841.7 ps (1.188 GHz)
+     - 5 ns (200 MHz)
+     - asynchronous to ``pclk``
+   * - APB
+     - ``pclk``
+     - 10 ns (100 MHz)
+     - 5 ns (200 MHz)
+     - asynchronous to ``clk``
+
+The modes are ``func`` and ``shift``. ``scan_en`` is 0 in ``func`` and 1 in ``shift``. Capture runs at the functional
+clocks. The design has full scan in 16 chains: chains 0 to 14 in ``clk`` and chain 15 in ``pclk``. No chain mixes
+clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains are stitched by
+location after global placement.
+
+Each domain has its own active-low reset, ``rst_n`` for the core and ``presetn`` for APB. Both are asynchronous at the
+pin and pass a two-flop reset synchronizer in their own domain. Every flop then uses a synchronous reset from that
+synchronizer, replicated by one register stage for each unit to limit fanout. Data registers without a control
+meaning have no reset. The ``clock_gate`` wrapper ORs its unit's reset into the functional enable, so a reset always
+reaches gated registers. Every clock gate's test enable is ``scan_en``.
+
+A reset of one domain alone leaves the other domain running. The outcome at each port is given in :doc:`interface`.
+
+Clock gates, SRAMs and synchronizers are instantiated only through wrappers: ``clock_gate`` (ICGx1), ``sram_tile_bank``
+(fakeram7_256x256), ``sram_result_table`` (fakeram_256x128), ``synchronizer`` and ``reset_synchronizer``. The
+platform's simulation models of both SRAMs are unusable (one is an empty black box, the other ORs new data into the
+stored word), so the project's own behavioural models in ``tb/models`` stand for the macros in simulation, with the
+same pins, overwrite on write and one cycle of read latency.
+
+Crossings
+~~~~~~~~~
+
+Settings travel from ``pclk`` to ``clk`` and status from ``clk`` to ``pclk``, each through a four-phase request and
+acknowledge handshake whose request and acknowledge pass two-flop synchronizers. The data-hold register of each
+crossing has no reset and loads only when a transfer starts, and it is stable while the request is high.
+
+* Settings: the APB side repeats the transfer whenever the previous one completes, so the core holds a copy of
+  ITERATIONS that is at most about 70 core cycles old. Tile control admits no tile into blur until one transfer has
+  completed since the core's reset. After ``presetn`` the APB side keeps its request low for 4 ``pclk`` cycles and until
+  its synchronized acknowledge is low, so that the core side never captures a request of the old transfer with
+  reloaded data.
+* Status: the core side sends the framing and range events that arrived since the last transfer started, and the count
+  of released tables. After ``rst_n`` it keeps its request low until the buffer clear has finished (256 cycles, about
+  21 ``pclk`` periods) and its synchronized acknowledge is low, so that a capture still under way on the APB side
+  completes with the old data.
+
+Floorplan
+---------
+
+Data flows west to east through five vertical regions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Width
+     - Contents
+   * - West
+     - about 60 um
+     - pixel input, cost and splat accumulate; pixel pins on the west edge
+   * - West bank column
+     - 84.5 um
+     - banks 0 and 2 of both buffers around a pin channel of about 18 um
+   * - Engine column
+     - about 40 um
+     - splat merge, the blur lanes and decide
+   * - East bank column
+     - 84.5 um
+     - banks 1 and 3 of both buffers around a pin channel of about 18 um
+   * - East
+     - about 60 um
+     - the two result tables and slice; depth pins on the east edge
+
+Each bank column holds four 256x256 banks, two stacked on each side of a vertical pin channel. Buffer 0's banks face
+east into the channel and buffer 1's face west, so one channel holds the ports, read registers and hold buffers of
+four banks. Bank bit 0 alternates at every blur step, so each channel serves the two reads or the two writes of a
+cycle. The crossbar between the channels and the engines runs on M5 and M6 over the banks, which obstruct only M1 to
+M4. The SRAMs stand flush with the north edge of the core, two macros of 84 um taking 168 um, which leaves a band along
+the south edge for the guide luma, APB, clock, reset and scan pins and the APB registers. The macro pins are on one
+vertical edge of each SRAM, so the orientation sets which side faces a channel. Macros are placed by script, by query
+of their master names, on the manufacturing grid.
+
+Outline
+~~~~~~~
+
+The outline is a rectangle of 1.6 to 1, wider than tall, at 52% starting utilization counting macros. The macros take
+8 x 33.25 x 84 + 2 x 16.72 x 84 = 25,153 um2. With a standard-cell area A from the first synthesis, the core area is
+(25,153 + A) / 0.52, its height sqrt(area / 1.6) and its width 1.6 times that. The floorplan script computes the figure
+from the netlist. The plan's estimate of A = 9,000 um2 gives a core of about 324 by 203 um, and the five regions above
+fill its width.
+
+Layers and power
+----------------
+
+Signal routing uses M1 to M7. One third of the M7 tracks are reserved for routes of the chip that cross the macro
+north to south. They are vertical bands that together cover one third of the core's width, at a pitch set with the
+power grid's, created as obstructions before the grid is built. No shape of the block, supply via stacks included,
+lies on a reserved band, and the block's LEF abstract leaves the bands open.
+
+M8 and M9 carry the power mesh. It is joined to the M1 and M2 follow-pin rails through via stacks that stand between
+the bands, and to each SRAM's supply pins. The static drop must stay within 3% of the supply on each rail at the
+typical corner. That budget is the drop inside this block. The chip's grid above it has its own share. For the drop
+analysis each 256x256 bank draws 2.0 mW and each 256x128 table 1.0 mW, 18 mW for the ten macros.
+
+Timing budgets
+--------------
+
+Timing closes at SS (0.63 V, 100 C) with 5% on-chip variation, 25 ps of setup and 8 ps of hold uncertainty, and hold
+also at FF. Port budgets count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside the block
+     - Reason
+   * - ``pix_*``
+     - 340 ps in and out
+     - the rectifier abuts the west edge
+   * - ``lum_*``
+     - 460 ps in and out
+     - the guide DMA sits across the die
+   * - ``dep_*``
+     - 380 ps in and out
+     - the stitcher lies to the east
+   * - ``apb_*``
+     - 5 ns in and out
+     - half the APB period
+   * - scan ports
+     - 1 ns in ``shift``
+     -
+
+Every port is driven by a register and every output is driven by a register, so a port path holds one register and
+the wire to the pin, which leaves about 480 ps of the core period for the pixel interface.
+
+The flow's SDC leaves ``scan_en`` free, so that repair sees shift paths, registers behind clock gates included, and
+the sign-off modes then hold it by case analysis. The Vt mix holds SLVT to at most 35% of the cells and RVT to at least
+30%, by cell count after leakage recovery.
