@@ -1,0 +1,117 @@
+# Place and route with laypnr, one database and DEF a stage under build/pnr.
+# Include from the top Makefile, or run as make -f tools/pnr.mk TARGET.
+
+include flow/config.mk
+
+LAYPNR       ?= /usr/local/bin/laypnr
+OPENROAD     ?= openroad
+PNR_DIR      ?= build/pnr
+FLOW_SCRIPTS  = flow/scripts
+PNR_IMAGE    ?= runs/kyllini_sde_placed.png
+export FLOW_SCRIPTS
+
+# laypnr reads OpenROAD's Tcl; its threads are pinned so that runs repeat
+PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
+	IN_DB=$(1) OUT_DB=$(PNR_DIR)/$(2).odb \
+	/usr/bin/time -f '$(2): %e s, %M kB' -a -o $(PNR_DIR)/logs/resources.txt \
+	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/$(2).log $(FLOW_SCRIPTS)/$(3)
+
+STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl
+
+.PHONY: pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-image pnr-clean
+
+pnr-outline $(OUTLINE_TCL): $(NETLIST) $(FLOW_SCRIPTS)/outline.py
+	python3 $(FLOW_SCRIPTS)/outline.py $(NETLIST) $(OUTLINE_TCL)
+
+$(PNR_DIR)/2_1_floorplan.odb: $(NETLIST) $(OUTLINE_TCL) $(SDC_FILE) $(STAGE_DEPS) \
+		$(FLOW_SCRIPTS)/floorplan.tcl $(FLOW_SCRIPTS)/macros.tcl $(FLOW_SCRIPTS)/keepouts.tcl $(FLOW_SCRIPTS)/pins.tcl
+	$(call PNR_RUN,,2_1_floorplan,floorplan.tcl)
+
+$(PNR_DIR)/2_2_tapcell.odb: $(PNR_DIR)/2_1_floorplan.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/tapcell.tcl
+	$(call PNR_RUN,$<,2_2_tapcell,tapcell.tcl)
+
+$(PNR_DIR)/2_3_pdn.odb: $(PNR_DIR)/2_2_tapcell.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/pdn.tcl $(FLOW_SCRIPTS)/m7_bands.tcl
+	$(call PNR_RUN,$<,2_3_pdn,pdn.tcl)
+
+$(PNR_DIR)/2_4_scan_swap.odb: $(PNR_DIR)/2_3_pdn.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/scan_swap.tcl
+	$(call PNR_RUN,$<,2_4_scan_swap,scan_swap.tcl)
+
+$(PNR_DIR)/3_1_global_place.odb: $(PNR_DIR)/2_4_scan_swap.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/global_place.tcl
+	$(call PNR_RUN,$<,3_1_global_place,global_place.tcl)
+
+$(PNR_DIR)/3_2_scan_stitch.odb: $(PNR_DIR)/3_1_global_place.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/scan_stitch.tcl
+	$(call PNR_RUN,$<,3_2_scan_stitch,scan_stitch.tcl)
+
+$(PNR_DIR)/3_3_detail_place.odb: $(PNR_DIR)/3_2_scan_stitch.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/detail_place.tcl
+	$(call PNR_RUN,$<,3_3_detail_place,detail_place.tcl)
+
+POST_PLACE_DEPS = $(STAGE_DEPS) $(FLOW_SCRIPTS)/report.tcl
+
+$(PNR_DIR)/4_1_cts.odb: $(PNR_DIR)/3_3_detail_place.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/cts.tcl
+	$(call PNR_RUN,$<,4_1_cts,cts.tcl)
+
+$(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_1_cts.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/global_route.tcl
+	$(call PNR_RUN,$<,5_1_global_route,global_route.tcl)
+
+$(PNR_DIR)/5_2_detail_route.odb: $(PNR_DIR)/5_1_global_route.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/detail_route.tcl
+	$(call PNR_RUN,$<,5_2_detail_route,detail_route.tcl)
+
+$(PNR_DIR)/5_3_leakage.odb: $(PNR_DIR)/5_2_detail_route.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/leakage.tcl
+	$(call PNR_RUN,$<,5_3_leakage,leakage.tcl)
+
+$(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_leakage.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/fill.tcl
+	$(call PNR_RUN,$<,6_1_fill,fill.tcl)
+
+$(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/6_1_fill.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/eco.tcl
+	$(call PNR_RUN,$<,6_2_eco,eco.tcl)
+
+# the last stage's database is the final one
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_2_eco.odb
+	cp $< $@
+	cp $(PNR_DIR)/6_2_eco.def $(PNR_DIR)/final.def
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/merge_gds.py
+	klayout -zz -r $(FLOW_SCRIPTS)/merge_gds.py -rd def=$(PNR_DIR)/final.def -rd out=$@ \
+		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
+		-rd layer_map=$(KLAYOUT_LAYER_MAP) -rd top=$(DESIGN_NAME)
+
+$(PNR_DIR)/final.lef: $(PNR_DIR)/final.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/abstract.tcl
+	IN_DB=$< OUT_LEF=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/abstract.log $(FLOW_SCRIPTS)/abstract.tcl
+
+# parasitics of the final layout, then one session a mode and corner
+$(PNR_DIR)/final.spef: $(PNR_DIR)/final.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/extract.tcl
+	IN_DB=$< SPEF_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/extract.log $(FLOW_SCRIPTS)/extract.tcl
+
+TIMING_VIEWS = func_slow func_fast shift_slow shift_fast
+
+$(PNR_DIR)/reports/%.rpt: $(PNR_DIR)/final.spef $(STAGE_DEPS) $(FLOW_SCRIPTS)/timing_report.tcl constraints/kyllini_sde.func.sdc \
+		constraints/kyllini_sde.shift.sdc
+	mkdir -p $(PNR_DIR)/reports
+	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW=$* REPORT_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/timing_$*.log $(FLOW_SCRIPTS)/timing_report.tcl
+
+pnr-floorplan: $(PNR_DIR)/2_4_scan_swap.odb
+pnr-place: $(PNR_DIR)/3_3_detail_place.odb
+pnr-cts: $(PNR_DIR)/4_1_cts.odb
+pnr-route: $(PNR_DIR)/5_2_detail_route.odb
+pnr-final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.lef
+pnr-timing: $(foreach view,$(TIMING_VIEWS),$(PNR_DIR)/reports/$(view).rpt)
+
+# the picture comes from OpenROAD itself, from the DEF, since laypnr draws none
+pnr-image: $(PNR_DIR)/3_3_detail_place.odb
+	DEF_FILE=$(PNR_DIR)/3_3_detail_place.def IMAGE_FILE=$(PNR_IMAGE) QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl
+
+pnr-check: $(PNR_DIR)/3_3_detail_place.odb
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_3_detail_place.def \
+		--floorplan-def $(PNR_DIR)/2_4_scan_swap.def --config flow/config.mk
+
+pnr-clean:
+	rm -rf $(PNR_DIR)
+
+# a script of one's own on a saved stage: make -f tools/pnr.mk pnr-run RUN_SCRIPT=x.tcl RUN_DB=build/pnr/3_1_global_place.odb
+pnr-run:
+	IN_DB=$(RUN_DB) OUT_DB=/dev/null $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(RUN_SCRIPT)
