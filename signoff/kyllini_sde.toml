@@ -1,0 +1,55 @@
+include = "signoff/kyllini_sde.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/kyllini_sde.v"
+def = "build/pnr/kyllini_sde.final.def"
+gds = "build/pnr/kyllini_sde.final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kyllini_sde.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kyllini_sde.shift.sdc"]
+
+# the platform's models are a black box or OR writes into the word
+[[macro]]
+name = "fakeram7_256x256"
+model = ["tb/models/fakeram7_256x256.sv"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# settings and status handshakes
+[[crossing]]
+scheme = "synchroniser"
+from = ["settings_crossing.request$*", "settings_crossing.acknowledge$*", "status_crossing.request$*", "status_crossing.acknowledge$*"]
+reason = "four-phase request and acknowledge, each through a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["settings_crossing.hold_data*", "status_crossing.hold_data*"]
+reason = "held stable while the request is high and loaded on the receiving side only by the synchronized request"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "asynchronous at the pins, each released through a two-flop reset synchronizer in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive while shifting, and the reset synchronizers are in no chain"
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into chains after global placement, and scan_en is 0 in functional operation"
