@@ -570,6 +570,7 @@ module slice (
   logic [3:0]  flight_next;
   logic        start_ready;
   logic        hold_next;
+  logic        drop_ready;
   logic        fifo_valid;
   logic [34:0] fifo_data;
 
@@ -580,6 +581,8 @@ module slice (
   // no table change is on its way, so it never waits for a read.
   assign start_ready = table_ready & head_record & record_full & ~consume & ~flush & ~any_release
                        & ~port_end_hazard;
+  // a closed port takes a waiting beat without a start mark in the next cycle and drops it
+  assign drop_ready = ~port_open_next & lum_tvalid & ~lum_tuser[0] & ~accept;
   assign hold_next = port_waits | (stage1_valid & stage1.start & ~advance);
 
   always_ff @(posedge clk) begin
@@ -588,7 +591,7 @@ module slice (
       lum_tready <= 1'b0;
     end else begin
       flight <= flight_next;
-      lum_tready <= ~skid_valid_next & ~hold_next & (flight_next < CREDITS) & (port_open_next | start_ready);
+      lum_tready <= ~skid_valid_next & ~hold_next & (flight_next < CREDITS) & (port_open_next | start_ready | drop_ready);
     end
   end
 
