@@ -225,7 +225,9 @@ and ``lum_tlast`` = 1 on the last. Beat k carries the luma of pixel (2 (k mod 12
 next pixel in bits 15:8. ``lum_tuser[4:1]`` is read only on the first beat.
 
 ``lum_tready`` is 0 during a core reset, while the depth output has no room for the beats in flight, and while a first
-beat waits for a result table. It never depends on ``dep_tready`` in the same cycle.
+beat waits for a result table. It never depends on ``dep_tready`` in the same cycle. While ``dep_tready`` is high,
+``lum_tready`` stays high from the last beat of a guide tile that ends normally to the first beat of the next guide
+tile, provided that tile belongs to the next result table and its pixel tile ended before the current guide tile began.
 
 Depth stream
 ------------
@@ -233,8 +235,10 @@ Depth stream
 Each accepted guide beat produces one depth beat, in order. ``dep_tdata[15:0]`` is the even pixel's disparity and
 ``dep_tdata[31:16]`` the odd pixel's, each an unsigned 12.4 number. ``dep_tuser[i]`` is the valid bit of pixel i, and an
 invalid pixel's disparity is 0. ``dep_tlast`` is 1 on the depth beat that answers the guide beat that closed the guide
-tile. The depth beat follows its guide beat by at most 7 cycles (5 in this design) when ``dep_tready`` is high. While
-``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged. ``dep_tvalid`` is 0 during a core reset.
+tile. The depth beat follows its guide beat by at most 7 cycles when ``dep_tready`` is high. In this design it takes at
+most 5 cycles, except for the first beat of a guide tile that starts inside another guide tile or that releases a table
+unused. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged. ``dep_tvalid`` is 0 during a
+core reset.
 
 Tiles and tags
 ~~~~~~~~~~~~~~
@@ -307,7 +311,9 @@ Registers
 ---------
 
 The APB3 slave answers with no wait states: ``apb_pready`` is 1 in the first access cycle, with ``apb_prdata`` and
-``apb_pslverr``. Addresses are byte offsets and bits 1:0 are ignored.
+``apb_pslverr``. Addresses are byte offsets and bits 1:0 are ignored. Because ``apb_penable`` is shared by every slave
+on the bus, a cycle with ``apb_psel`` = 0 changes no register, even when it follows a setup cycle that selected this
+block.
 
 .. list-table::
    :header-rows: 1
@@ -365,8 +371,9 @@ Resets
        withdrawn.
      - keeps running; CTRL, STATUS and TILES keep their values
    * - first cycles after ``rst_n`` rises
-     - both tile buffers are cleared in 256 cycles, then ``pix_tready`` rises. Both ports drop beats until a tile
-       start. No tile enters blur before a settings transfer completes.
+     - both tile buffers are cleared in 256 cycles, and ``pix_tready`` rises with the 260th rising edge of ``clk``
+       after ``rst_n`` rises. Both ports drop beats until a tile start. No tile enters blur before a settings
+       transfer completes.
      - an access in the first cycle after the core reset completes normally; TILES becomes 0 and events of the
        reset core are lost once the next status transfer arrives
    * - ``presetn`` low

@@ -12,7 +12,8 @@ module kyllini_sde_tb;
   localparam int TLAST_LIMIT = 1024;
   localparam int RATE_LIMIT = 16448;
   localparam int LATENCY_LIMIT = 7;
-  localparam int CLEAR_CYCLES = 256;
+  localparam int LATENCY_DESIGN = 5;
+  localparam int OPEN_EDGE = 260;
   localparam int QUIET_CYCLES = 60000;
   localparam real SETTLE_NS = 1000.0;
   localparam real PCLK_NS = 10.0;
@@ -278,6 +279,7 @@ module kyllini_sde_tb;
   int core_hold_from = 3;
   int core_hold_to = 32'h3FFF_FFFF;
   int pix_closed_to = 32'h3FFF_FFFF;
+  int pix_open_edge = 32'h3FFF_FFFF;
   bit core_reset_pending = 1'b0;
   int core_epoch = 0;
   int core_resets = 0;
@@ -303,9 +305,17 @@ module kyllini_sde_tb;
   int guide_tail = 0;
   int releases = 0;
 
+  // guide lead: a guide tile starts once the pixel tile of the next table is in
+  bit guide_lead = 1'b0;
+  int pix_accepted_to = 0;
+  bit lead_met [0:TILE_LIMIT-1];
+  bit flow_check = 1'b0;
+  int flow_tile = 0;
+
   // guide beats waiting for their depth beat
   int track_edge [0:TRACK_DEPTH-1];
   bit track_last [0:TRACK_DEPTH-1];
+  bit track_inside [0:TRACK_DEPTH-1];
   int track_tile [0:TRACK_DEPTH-1];
   int track_beat [0:TRACK_DEPTH-1];
   int track_head = 0;
@@ -606,6 +616,8 @@ module kyllini_sde_tb;
     logic [33:0] beat;
     beat = pix_mem[index][33:0];
     pix_taken++;
+    if (index + 1 > pix_accepted_to)
+      pix_accepted_to = index + 1;
     core_activity_edge = clk_edges;
     traffic_before_reset = 1'b1;
     if (beat[32]) begin
@@ -641,8 +653,10 @@ module kyllini_sde_tb;
   function automatic void guide_taken(int index);
     logic [21:0] beat;
     bit closes;
+    bit start_inside;
     int slot;
     beat = lum_mem[index][21:0];
+    start_inside = beat[16] && lum_in_tile;
     lum_taken++;
     core_activity_edge = clk_edges;
     traffic_before_reset = 1'b1;
@@ -652,6 +666,9 @@ module kyllini_sde_tb;
       lum_in_tile = 1'b1;
       lum_tile_beat = 0;
       lum_tile = lum_tile_number[index];
+      flow_check = 1'b0;
+      if (lum_tile >= 0 && static_answer[lum_tile] >= 0)
+        lead_met[lum_tile] = pixel_tile_in(static_answer[lum_tile] + 1);
       if (guide_tail - guide_head >= QUEUE_DEPTH)
         fail("guide queue overflow");
       guide_tag_queue[guide_tail % QUEUE_DEPTH] = int'(beat[20:17]);
@@ -673,11 +690,49 @@ module kyllini_sde_tb;
     slot = track_tail % TRACK_DEPTH;
     track_edge[slot] = clk_edges;
     track_last[slot] = closes;
+    track_inside[slot] = start_inside;
     track_tile[slot] = lum_tile;
     track_beat[slot] = lum_tile_beat;
     track_tail++;
-    if (closes)
+    if (closes) begin
       lum_in_tile = 1'b0;
+      flow_check = flows_on(index);
+      flow_tile = lum_tile;
+    end
+  endfunction
+
+  function automatic bit pixel_tile_in(int tile);
+    int end_index;
+    if (tile >= pix_headers)
+      return 1'b1;
+    end_index = tile + 1 < pix_headers ? pix_header_index[tile + 1] : pix_total;
+    return pix_accepted_to >= end_index;
+  endfunction
+
+  // the next guide tile must follow at once: this one ended normally, the next belongs to the
+  // next table, and that table's pixel tile was in before this guide tile began
+  function automatic bit flows_on(int index);
+    int tile;
+    tile = lum_tile;
+    if (!guide_lead || tag_mode || sink_mode != SINK_READY || lum_mode != SOURCE_STEADY)
+      return 1'b0;
+    if (!lum_mem[index][21] || lum_tile_beat != TILE_BEATS - 1 || index + 1 >= lum_total || !lum_mem[index + 1][16])
+      return 1'b0;
+    if (tile < 0 || tile + 1 >= lum_starts || static_answer[tile] < 0)
+      return 1'b0;
+    return static_answer[tile + 1] == static_answer[tile] + 1 && lead_met[tile];
+  endfunction
+
+  function automatic bit guide_start_allowed(int index);
+    int tile;
+    if (!guide_lead || !lum_mem[index][16])
+      return 1'b1;
+    tile = lum_tile_number[index];
+    if (tile < 0 || static_answer[tile] < 0)
+      return 1'b1;
+    if (pix_limit < pix_total && pix_next >= pix_limit && !pix_offer)
+      return 1'b1;
+    return pixel_tile_in(static_answer[tile] + 1);
   endfunction
 
   function automatic void depth_taken(logic [34:0] beat);
@@ -686,6 +741,8 @@ module kyllini_sde_tb;
     int latency;
     int guide_tag;
     int guide_tile;
+    int latency_limit;
+    int released_before;
 
     dep_taken++;
     core_activity_edge = clk_edges;
@@ -704,13 +761,9 @@ module kyllini_sde_tb;
     track_head++;
 
     latency = clk_edges - track_edge[slot];
-    if (latency_measured) begin
-      if (latency > latency_max)
-        latency_max = latency;
-      if (latency - 1 > LATENCY_LIMIT)
-        fail($sformatf("depth beat presented %0d cycles after its guide beat (guide tile %0d beat %0d)", latency - 1,
-                       track_tile[slot], track_beat[slot]));
-    end
+    latency_limit = LATENCY_DESIGN;
+    if (track_inside[slot])
+      latency_limit = LATENCY_LIMIT;
 
     if (track_beat[slot] == 0) begin
       if (guide_head == guide_tail) begin
@@ -720,12 +773,24 @@ module kyllini_sde_tb;
       guide_tag = guide_tag_queue[guide_head % QUEUE_DEPTH];
       guide_tile = guide_tile_queue[guide_head % QUEUE_DEPTH];
       guide_head++;
+      released_before = releases;
       answer_outcome = resolve_guide(guide_tag, answer_tile);
+      if (releases - released_before > (answer_outcome == OUTCOME_EXACT ? 1 : 0))
+        latency_limit = LATENCY_LIMIT;
       if (answer_outcome == 0)
         fail($sformatf("guide tile %0d (tag %0d) answered with no table", guide_tile, guide_tag));
       if (tag_mode && answer_outcome == OUTCOME_EXACT
           && (guide_tile < 0 || guide_tile >= answer_total || static_answer[guide_tile] != answer_tile))
         fail($sformatf("guide tile %0d meets table %0d, a pairing the vectors do not hold", guide_tile, answer_tile));
+    end
+
+    // the first beat of a tile that starts inside another or releases a table unused may take the full limit
+    if (latency_measured) begin
+      if (latency > latency_max)
+        latency_max = latency;
+      if (latency - 1 > latency_limit)
+        fail($sformatf("depth beat presented %0d cycles after its guide beat, limit %0d (guide tile %0d beat %0d)",
+                       latency - 1, latency_limit, track_tile[slot], track_beat[slot]));
     end
 
     if (!tag_mode) begin
@@ -818,7 +883,7 @@ module kyllini_sde_tb;
     if (!lum_offer) begin
       if (lum_gap > 0)
         lum_gap--;
-      else if (lum_next < lum_limit && lum_next < lum_total) begin
+      else if (lum_next < lum_limit && lum_next < lum_total && guide_start_allowed(lum_next)) begin
         lum_offer = 1'b1;
         lum_offer_index = lum_next;
       end
@@ -863,6 +928,11 @@ module kyllini_sde_tb;
 
     pix_transfer = pix_offer && pix_ready_sample;
     lum_transfer = lum_offer && lum_ready_sample;
+    if (flow_check && lum_offer && !lum_ready_sample) begin
+      fail($sformatf("lum_tready low between guide tiles %0d and %0d, the next table being ready", flow_tile,
+                     flow_tile + 1));
+      flow_check = 1'b0;
+    end
     dep_transfer = dep_valid_sample && dep_ready_offer;
     if (pix_transfer)
       pixel_taken(pix_offer_index);
@@ -892,6 +962,8 @@ module kyllini_sde_tb;
                        dep_tvalid));
       if (clk_edges >= core_hold_from + reset_slack && clk_edges <= pix_closed_to && pix_tready !== 1'b0)
         fail("pix_tready high before the tile buffers can have been cleared");
+      if (clk_edges == pix_open_edge && pix_tready !== 1'b1)
+        fail($sformatf("pix_tready %b on clk edge %0d after rst_n rose, expected to rise there", pix_tready, OPEN_EDGE));
       if (dep_valid_sample && !dep_ready_offer && !(clk_edges >= core_hold_from && clk_edges <= core_hold_to + 1)) begin
         if (dep_tvalid !== 1'b1)
           fail("dep_tvalid dropped before its beat was taken");
@@ -941,6 +1013,7 @@ module kyllini_sde_tb;
     core_hold_from = clk_edges + 1;
     core_hold_to = 32'h3FFF_FFFF;
     pix_closed_to = 32'h3FFF_FFFF;
+    pix_open_edge = 32'h3FFF_FFFF;
     core_reset_pending = 1'b1;
     core_resets++;
     if (restart)
@@ -951,7 +1024,8 @@ module kyllini_sde_tb;
     clear_of_clk();
     rst_n = 1'b1;
     core_hold_to = clk_edges + 2;
-    pix_closed_to = clk_edges + 1 + CLEAR_CYCLES;
+    pix_closed_to = clk_edges + OPEN_EDGE - 1;
+    pix_open_edge = clk_edges + OPEN_EDGE;
   endtask
 
   task automatic pulse_core_reset(real width_ns, bit restart);
@@ -1033,6 +1107,28 @@ module kyllini_sde_tb;
     @(negedge pclk);
     apb_done_ns = $realtime - PCLK_NS / 2.0;
     apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pwdata = random_next(STREAM_IDLE);
+    apb_paddr = apb_pwdata[27:16];
+    apb_busy = 1'b0;
+  endtask
+
+  // a setup cycle that selects this block, then an access phase of another slave on the shared penable
+  task automatic foreign_write(logic [11:0] address, logic [31:0] data);
+    while (apb_busy)
+      @(negedge pclk);
+    apb_busy = 1'b1;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = address;
+    apb_pwrite = 1'b1;
+    apb_pwdata = data;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b1;
+    repeat (2) @(negedge pclk);
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
     apb_pwdata = random_next(STREAM_IDLE);
@@ -1517,6 +1613,10 @@ module kyllini_sde_tb;
       expect_read(ADDR_CTRL, 32'd8, 1'b0);
     end
 
+    // writes seen only through another slave's access phase change nothing
+    foreign_write(ADDR_CTRL, 32'd5);
+    expect_read(ADDR_CTRL, 32'd8, 1'b0);
+
     // read-only and unmapped writes change nothing
     register_write(ADDR_TILES, 32'hFFFF_FFFF, 1'b1);
     register_write(ADDR_INFO, 32'hFFFF_FFFF, 1'b1);
@@ -1538,6 +1638,8 @@ module kyllini_sde_tb;
     register_write(ADDR_STATUS, 32'h0, 1'b0);
     expect_read(ADDR_STATUS, 32'h1, 1'b0);
     register_write(ADDR_STATUS, 32'hFFFF_FFF6, 1'b0);
+    expect_read(ADDR_STATUS, 32'h1, 1'b0);
+    foreign_write(ADDR_STATUS, 32'h7);
     expect_read(ADDR_STATUS, 32'h1, 1'b0);
     register_write(ADDR_STATUS, 32'h1, 1'b0);
     expect_read(ADDR_STATUS, 32'h0, 1'b0);
@@ -1649,7 +1751,10 @@ module kyllini_sde_tb;
       "apb_reset": test_apb_reset();
       "iterations": test_iterations();
       "status": test_status();
-      "framing": test_plain(SOURCE_STEADY, SOURCE_STEADY, SINK_READY);
+      "framing": begin
+        guide_lead = 1'b1;
+        test_plain(SOURCE_STEADY, SOURCE_STEADY, SINK_READY);
+      end
       "extremes": test_plain(SOURCE_STEADY, SOURCE_STEADY, SINK_RANDOM);
       "merge": test_plain(SOURCE_RUN_GAPS, SOURCE_STEADY, SINK_READY);
       "tags": test_plain(SOURCE_STEADY, SOURCE_GAPS, SINK_RANDOM);
