@@ -9,6 +9,7 @@ PNR_DIR      ?= build/pnr
 FLOW_SCRIPTS  = flow/scripts
 PNR_IMAGE    ?= runs/kyllini_sde_placed.png
 export FLOW_SCRIPTS
+export PNR_TOOL_SETTINGS = tools/pnr_settings.tcl
 
 # laypnr reads OpenROAD's Tcl; its threads are pinned so that runs repeat
 PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
@@ -17,9 +18,9 @@ PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
 	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/$(2).log $(FLOW_SCRIPTS)/$(3)
 
-STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl
+STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl $(PNR_TOOL_SETTINGS)
 
-.PHONY: pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-image pnr-clean
+.PHONY: pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-image pnr-layout-image pnr-clean
 
 pnr-outline $(OUTLINE_TCL): $(NETLIST) $(FLOW_SCRIPTS)/outline.py
 	python3 $(FLOW_SCRIPTS)/outline.py $(NETLIST) $(OUTLINE_TCL)
@@ -72,9 +73,9 @@ $(PNR_DIR)/final.odb: $(PNR_DIR)/6_2_eco.odb
 	cp $(PNR_DIR)/6_2_eco.def $(PNR_DIR)/final.def
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/merge_gds.py
-	klayout -zz -r $(FLOW_SCRIPTS)/merge_gds.py -rd def=$(PNR_DIR)/final.def -rd out=$@ \
+	klayout -zz -r $(FLOW_SCRIPTS)/merge_gds.py -rd layout_def=$(PNR_DIR)/final.def -rd out=$@ \
 		-rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" -rd gds="$(CELL_GDS)" \
-		-rd layer_map=$(KLAYOUT_LAYER_MAP) -rd top=$(DESIGN_NAME)
+		-rd tech=$(KLAYOUT_TECH) -rd empty_macros="$(GDS_EMPTY_MACROS)"
 
 $(PNR_DIR)/final.lef: $(PNR_DIR)/final.odb $(STAGE_DEPS) $(FLOW_SCRIPTS)/abstract.tcl
 	IN_DB=$< OUT_LEF=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
@@ -104,6 +105,11 @@ pnr-timing: $(foreach view,$(TIMING_VIEWS),$(PNR_DIR)/reports/$(view).rpt)
 pnr-image: $(PNR_DIR)/3_3_detail_place.odb
 	DEF_FILE=$(PNR_DIR)/3_3_detail_place.def IMAGE_FILE=$(PNR_IMAGE) QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/image.tcl
+
+# the routed layout's picture, from the final DEF
+pnr-layout-image: $(PNR_DIR)/final.odb
+	DEF_FILE=$(PNR_DIR)/final.def IMAGE_FILE=runs/kyllini_sde_layout.png QT_QPA_PLATFORM=offscreen \
+	$(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
 
 pnr-check: $(PNR_DIR)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_3_detail_place.def \
