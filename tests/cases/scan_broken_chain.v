@@ -1,0 +1,93 @@
+module kyllini_sde (clk, rst_n, pclk, presetn, pix_tdata, pix_tuser, pix_tlast, pix_tvalid, pix_tready,
+    lum_tdata, lum_tuser, lum_tlast, lum_tvalid, lum_tready, dep_tdata, dep_tuser, dep_tlast, dep_tvalid, dep_tready,
+    apb_paddr, apb_psel, apb_penable, apb_pwrite, apb_pwdata, apb_prdata, apb_pready, apb_pslverr,
+    scan_en, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input pclk;
+ input presetn;
+ input [31:0] pix_tdata;
+ input pix_tuser;
+ input pix_tlast;
+ input pix_tvalid;
+ output pix_tready;
+ input [15:0] lum_tdata;
+ input [4:0] lum_tuser;
+ input lum_tlast;
+ input lum_tvalid;
+ output lum_tready;
+ output [31:0] dep_tdata;
+ output [1:0] dep_tuser;
+ output dep_tlast;
+ output dep_tvalid;
+ input dep_tready;
+ input [11:0] apb_paddr;
+ input apb_psel;
+ input apb_penable;
+ input apb_pwrite;
+ input [31:0] apb_pwdata;
+ output [31:0] apb_prdata;
+ output apb_pready;
+ output apb_pslverr;
+ input scan_en;
+ input [15:0] scan_in;
+ output [15:0] scan_out;
+
+ wire gated_clk;
+ wire low;
+
+ TIELOx1_ASAP7_75t_R tie (.L(low));
+ ICGx1_ASAP7_75t_L gate (.CLK(clk), .ENA(low), .SE(scan_en), .GCLK(gated_clk));
+ BUFx2_ASAP7_75t_SL repair0 (.A(chain0_a_qn), .Y(chain0_a_buf));
+ SDFHx1_ASAP7_75t_R chain0_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[0]), .QN(chain0_a_qn));
+ SDFHx1_ASAP7_75t_L chain0_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain0_a_buf), .QN(chain0_b_qn));
+ assign scan_out[0] = chain0_b_qn;
+ INVx1_ASAP7_75t_R repair1 (.A(chain1_a_qn), .Y(chain1_a_inv));
+ SDFHx1_ASAP7_75t_R chain1_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[1]), .QN(chain1_a_qn));
+ SDFHx1_ASAP7_75t_L chain1_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain1_a_inv), .QN(chain1_b_qn));
+ assign scan_out[1] = chain1_b_qn;
+ SDFHx1_ASAP7_75t_R chain2_a (.CLK(gated_clk), .D(low), .SE(scan_en), .SI(scan_in[2]), .QN(chain2_a_qn));
+ SDFHx1_ASAP7_75t_L chain2_b (.CLK(gated_clk), .D(low), .SE(scan_en), .SI(chain2_a_qn), .QN(chain2_b_qn));
+ assign scan_out[2] = chain2_b_qn;
+ SDFHx1_ASAP7_75t_R chain3_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[3]), .QN(chain3_a_qn));
+ SDFHx1_ASAP7_75t_L chain3_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain3_a_qn), .QN(chain3_b_qn));
+ assign scan_out[3] = chain3_b_qn;
+ SDFHx1_ASAP7_75t_R chain4_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[4]), .QN(chain4_a_qn));
+ SDFHx1_ASAP7_75t_L chain4_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain4_a_qn), .QN(chain4_b_qn));
+ assign scan_out[4] = chain4_b_qn;
+ // chain 5 is cut after its first flop
+ SDFHx1_ASAP7_75t_R chain5_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[5]), .QN(chain5_a_qn));
+ SDFHx1_ASAP7_75t_L chain5_b (.CLK(clk), .D(low), .SE(scan_en), .SI(low), .QN(chain5_b_qn));
+ assign scan_out[5] = chain5_b_qn;
+ SDFHx1_ASAP7_75t_R chain6_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[6]), .QN(chain6_a_qn));
+ SDFHx1_ASAP7_75t_L chain6_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain6_a_qn), .QN(chain6_b_qn));
+ assign scan_out[6] = chain6_b_qn;
+ SDFHx1_ASAP7_75t_R chain7_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[7]), .QN(chain7_a_qn));
+ SDFHx1_ASAP7_75t_L chain7_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain7_a_qn), .QN(chain7_b_qn));
+ assign scan_out[7] = chain7_b_qn;
+ SDFHx1_ASAP7_75t_R chain8_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[8]), .QN(chain8_a_qn));
+ SDFHx1_ASAP7_75t_L chain8_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain8_a_qn), .QN(chain8_b_qn));
+ assign scan_out[8] = chain8_b_qn;
+ // the second flop of chain 9 never leaves capture
+ SDFHx1_ASAP7_75t_R chain9_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[9]), .QN(chain9_a_qn));
+ SDFHx1_ASAP7_75t_L chain9_b (.CLK(clk), .D(low), .SE(low), .SI(chain9_a_qn), .QN(chain9_b_qn));
+ assign scan_out[9] = chain9_b_qn;
+ SDFHx1_ASAP7_75t_R chain10_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[10]), .QN(chain10_a_qn));
+ SDFHx1_ASAP7_75t_L chain10_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain10_a_qn), .QN(chain10_b_qn));
+ assign scan_out[10] = chain10_b_qn;
+ SDFHx1_ASAP7_75t_R chain11_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[11]), .QN(chain11_a_qn));
+ SDFHx1_ASAP7_75t_L chain11_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain11_a_qn), .QN(chain11_b_qn));
+ assign scan_out[11] = chain11_b_qn;
+ SDFHx1_ASAP7_75t_R chain12_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[12]), .QN(chain12_a_qn));
+ SDFHx1_ASAP7_75t_L chain12_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain12_a_qn), .QN(chain12_b_qn));
+ assign scan_out[12] = chain12_b_qn;
+ SDFHx1_ASAP7_75t_R chain13_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[13]), .QN(chain13_a_qn));
+ SDFHx1_ASAP7_75t_L chain13_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain13_a_qn), .QN(chain13_b_qn));
+ assign scan_out[13] = chain13_b_qn;
+ SDFHx1_ASAP7_75t_R chain14_a (.CLK(clk), .D(low), .SE(scan_en), .SI(scan_in[14]), .QN(chain14_a_qn));
+ SDFHx1_ASAP7_75t_L chain14_b (.CLK(clk), .D(low), .SE(scan_en), .SI(chain14_a_qn), .QN(chain14_b_qn));
+ assign scan_out[14] = chain14_b_qn;
+ SDFHx1_ASAP7_75t_R chain15_a (.CLK(pclk), .D(low), .SE(scan_en), .SI(scan_in[15]), .QN(chain15_a_qn));
+ SDFHx1_ASAP7_75t_L chain15_b (.CLK(pclk), .D(low), .SE(scan_en), .SI(chain15_a_qn), .QN(chain15_b_qn));
+ assign scan_out[15] = chain15_b_qn;
+endmodule
