@@ -225,9 +225,17 @@ and ``lum_tlast`` = 1 on the last. Beat k carries the luma of pixel (2 (k mod 12
 next pixel in bits 15:8. ``lum_tuser[4:1]`` is read only on the first beat.
 
 ``lum_tready`` is 0 during a core reset, while the depth output has no room for the beats in flight, and while a first
-beat waits for a result table. It never depends on ``dep_tready`` in the same cycle. While ``dep_tready`` is high,
-``lum_tready`` stays high from the last beat of a guide tile that ends normally to the first beat of the next guide
-tile, provided that tile belongs to the next result table and its pixel tile ended before the current guide tile began.
+beat waits for a result table. It never depends on ``dep_tready`` in the same cycle.
+
+Between guide tiles, that is after the last beat of a tile and after a core reset, ``lum_tready`` rises only in the
+cycle after a beat has been presented, so every beat presented there is held for at least one cycle. Beats without
+``lum_tuser[0]`` are then taken and dropped, one every two cycles at most. A first beat is taken only when it can be
+answered at once: its tag matches the oldest ready table and that table's first cell has been read, or its tag is older
+than the table's (diff 8 to 15 in `Tiles and tags`_). A newer tag (diff 1 to 7) releases the table while the beat stays
+on the bus, and the beat is then compared with the next table once that table is ready. While ``dep_tready`` is high, a
+first beat that follows a guide tile which ended normally therefore sees ``lum_tready`` low in exactly its first cycle
+on the bus and is taken in its second, provided it belongs to the next result table and that table's pixel tile ended
+before the current guide tile began.
 
 Depth stream
 ------------
@@ -236,9 +244,10 @@ Each accepted guide beat produces one depth beat, in order. ``dep_tdata[15:0]`` 
 ``dep_tdata[31:16]`` the odd pixel's, each an unsigned 12.4 number. ``dep_tuser[i]`` is the valid bit of pixel i, and an
 invalid pixel's disparity is 0. ``dep_tlast`` is 1 on the depth beat that answers the guide beat that closed the guide
 tile. The depth beat follows its guide beat by at most 7 cycles when ``dep_tready`` is high. In this design it takes at
-most 5 cycles, except for the first beat of a guide tile that starts inside another guide tile or that releases a table
-unused. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged. ``dep_tvalid`` is 0 during a
-core reset.
+most 5 cycles, except for the first beat of a guide tile that starts inside another guide tile, which is taken before
+its tag is compared. That beat takes up to 7 cycles when its result table is ready, and otherwise its depth beat waits
+until the table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
+``dep_tvalid`` is 0 during a core reset.
 
 Tiles and tags
 ~~~~~~~~~~~~~~
@@ -254,7 +263,7 @@ guide tile's first beat, and diff = (G - T) mod 16:
      - Outcome
    * - 0
      - the guide tile belongs to the table
-     - the tile is sliced and the table is released after its last beat
+     - the tile is sliced and the table is released once the record of its last cell has been read
    * - 1 to 7
      - the table's guide tile was lost
      - the table is released unused and G is compared with the next table

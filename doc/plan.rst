@@ -181,9 +181,12 @@ Slice latency
 ~~~~~~~~~~~~~
 
 The stitcher aligns depth to luma on a fixed delay, so the latency from an accepted guide beat to its depth beat must
-be at most 7 cycles without backpressure. The slice pipeline takes 5: the input register, the bin selection, the two
-products, the sum and rounding, and the output register. A small output FIFO absorbs backpressure, and ``lum_tready``
-counts the beats in flight, so it never depends on ``dep_tready`` in the same cycle.
+be at most 7 cycles without backpressure. In normal streaming the slice pipeline takes 5 cycles: the input register,
+the bin and weight decode, the bin selection with the valid-bin rules, the product of the weight and the difference
+of the two disparities, and the rounded sum, which enters the output register. A small output FIFO absorbs
+backpressure, and ``lum_tready`` counts the beats in flight, so it never depends on ``dep_tready`` in the same cycle.
+Slice releases a table as soon as the record of its last cell has been read, so the next table's first cell is
+fetched before the next guide tile starts.
 
 Memories
 --------

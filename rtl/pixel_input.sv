@@ -62,6 +62,8 @@ module pixel_input #(
   logic        end_by_beat;
   logic        end_normal;
   logic        framing_error;
+  logic        empty_tile;
+  logic        empty_flagged;
   logic        base_ok;
 
   // header and beat decode
@@ -81,6 +83,11 @@ module pixel_input #(
   assign end_by_beat = pass_beat & (front_last | count_last);
   assign end_normal = pass_beat & front_last & count_last;
   assign framing_error = end_by_header | drop_beat | (end_by_beat & ~end_normal);
+
+  // A header behind a header that waits for a buffer makes an empty tile. Its
+  // event is raised now rather than when a buffer frees and the second header
+  // ends the tile, and that later end raises none.
+  assign empty_tile = is_header & ~in_tile & skid_valid & skid_header;
 
   assign in_tile_next = take_header | (in_tile & ~end_by_header & ~end_by_beat);
   assign base_ok = {1'b0, front_data[11:0]} <= BASE_LIMIT;
@@ -131,8 +138,14 @@ module pixel_input #(
       end_pending <= 1'b0;
       end_pending_ok <= 1'b0;
       start_delayed <= 1'b0;
+      empty_flagged <= 1'b0;
     end else begin
       in_tile <= in_tile_next;
+      if (empty_tile) begin
+        empty_flagged <= 1'b1;
+      end else if (end_by_header) begin
+        empty_flagged <= 1'b0;
+      end
       if (take_header) begin
         beat_count <= 14'd0;
       end else if (pass_beat) begin
@@ -164,7 +177,7 @@ module pixel_input #(
       end
       tile_end <= end_pending | end_by_header;
       tile_end_ok <= end_pending & end_pending_ok;
-      pix_framing_event <= framing_error;
+      pix_framing_event <= (framing_error & ~(end_by_header & empty_flagged)) | (empty_tile & ~empty_flagged);
       base_range_event <= take_header & ~base_ok;
     end
   end

@@ -120,6 +120,7 @@ module slice (
   logic         flush;
   logic         bin_direct;
   logic         bin_last;
+  logic         stale_release;
 
   assign capture_low = read_valid[2] & ~read_half[2];
   assign capture_high = read_valid[2] & read_half[2];
@@ -136,6 +137,7 @@ module slice (
   // tag rule at the port
   logic [15:0] tag_matches;
   logic [15:0] tag_ahead;
+  logic [15:0] tag_behind;
   logic       port_close;
   logic       port_stale;
   logic       port_compare;
@@ -145,7 +147,6 @@ module slice (
   logic       port_waits;
   logic       port_release;
   logic       port_discard;
-  logic       port_end_hazard;
 
   // A start beat inside a sliced tile releases the table in its own handshake
   // cycle, so that the next table is read from the following cycle on.
@@ -156,6 +157,7 @@ module slice (
       diff = 4'(g) - table_tag;
       tag_matches[g] = diff == 4'd0;
       tag_ahead[g] = ~diff[3] & (diff != 4'd0);
+      tag_behind[g] = diff[3];
     end
   end
 
@@ -169,7 +171,6 @@ module slice (
   assign port_discard = port_stale;
   assign head_record_next = head_record & ((record_full & ~consume) | capture_high) & ~flush;
   assign port_waits = beat_keep & beat_start & (port_pending | (port_match & ~head_record_next));
-  assign port_end_hazard = beat_keep & incoming.last & (beat_start ? port_match : table_held);
 
   // stage 1 and its skid entry
   logic        stage1_valid;
@@ -255,8 +256,8 @@ module slice (
   assign end_discard = end_slices & ~end_release & (fetch_cell == 11'd0) & ~consume;
 
   assign consume = advance & stage1.first & stage1_slices & ~direct;
-  assign flush = port_release | port_discard | stage1_ahead | end_release | end_discard;
-  assign any_release = port_release | stage1_ahead | end_release | last_release;
+  assign flush = port_release | port_discard | stage1_ahead | end_release | end_discard | stale_release;
+  assign any_release = port_release | stage1_ahead | end_release | last_release | stale_release;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -569,29 +570,42 @@ module slice (
   logic [3:0]  flight;
   logic [3:0]  flight_next;
   logic        start_ready;
+  logic        head_settled;
+  logic [15:0] start_taken;
+  logic [15:0] start_stale;
+  logic        presented;
+  logic        take_presented;
   logic        hold_next;
-  logic        drop_ready;
+  logic        port_free;
   logic        fifo_valid;
   logic [34:0] fifo_data;
 
   assign pop = dep_tvalid & dep_tready;
   assign flight_next = flight + {3'b0, beat_keep} - {3'b0, pop};
 
-  // A start beat is let in only when the head table's first cell is held and
-  // no table change is on its way, so it never waits for a read.
-  assign start_ready = table_ready & head_record & record_full & ~consume & ~flush & ~any_release
-                       & ~port_end_hazard;
-  // a closed port takes a waiting beat without a start mark in the next cycle and drops it
-  assign drop_ready = ~port_open_next & lum_tvalid & ~lum_tuser[0] & ~accept;
+  // A closed port opens only for the beat on the bus, which AXI holds until it
+  // is taken. A start beat is let in when it can be answered at once: its tag
+  // matches the head table and that table's first cell is held, or its tag is
+  // older. A newer tag releases the head table first and the beat stays out.
+  assign start_ready = table_ready & ~table_held & head_record & record_full & ~consume & ~flush & ~any_release;
+  assign head_settled = table_ready & ~table_held & ~flush & ~any_release;
+  assign start_taken = (tag_matches & {16{start_ready}}) | (tag_behind & {16{head_settled}});
+  assign start_stale = tag_ahead & {16{head_settled}};
+
+  assign presented = ~port_open_next & lum_tvalid & ~accept;
+  assign take_presented = presented & (~lum_tuser[0] | start_taken[lum_tuser[4:1]]);
   assign hold_next = port_waits | (stage1_valid & stage1.start & ~advance);
+  assign port_free = ~skid_valid_next & ~hold_next & (flight_next < CREDITS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       flight <= '0;
       lum_tready <= 1'b0;
+      stale_release <= 1'b0;
     end else begin
       flight <= flight_next;
-      lum_tready <= ~skid_valid_next & ~hold_next & (flight_next < CREDITS) & (port_open_next | start_ready | drop_ready);
+      lum_tready <= port_free & (port_open_next | take_presented);
+      stale_release <= port_free & presented & lum_tuser[0] & start_stale[lum_tuser[4:1]];
     end
   end
 
@@ -623,6 +637,8 @@ module slice (
       assert (~(beat_keep & beat_start & stage1_valid & stage1.pending));
       assert (~(table_ce & ~table_ready));
       assert (~(beat_keep & ~pop & (flight == CREDITS)));
+      assert (~(beat_keep & beat_start & ~port_open & (port_pending | port_waits)));
+      assert (~(stale_release & table_held));
     end
   end
 

@@ -81,6 +81,7 @@ module tile_control (
   logic [2:0]  events;
   logic [2:0]  events_pending;
   logic [15:0] tiles_released;
+  logic        release_counted;
   logic [3:0]  merge_buffer_delay [3];
   logic [2:0]  slice_pointer_delay;
 
@@ -249,13 +250,17 @@ module tile_control (
   // status events and released tables
   assign events = {base_range_event, lum_framing_event, pix_framing_event};
 
+  // The release can come from a guide beat in the same cycle, so the count
+  // takes it one cycle later to keep the port path short.
   always_ff @(posedge clk) begin
     if (rst) begin
       events_pending <= 3'd0;
+      release_counted <= 1'b0;
       tiles_released <= 16'd0;
     end else begin
       events_pending <= (status_start ? 3'd0 : events_pending) | events;
-      tiles_released <= tiles_released + 16'(table_release);
+      release_counted <= table_release;
+      tiles_released <= tiles_released + 16'(release_counted);
     end
   end
 

@@ -310,6 +310,7 @@ module kyllini_sde_tb;
   int pix_accepted_to = 0;
   bit lead_met [0:TILE_LIMIT-1];
   bit flow_check = 1'b0;
+  bit flow_waited = 1'b0;
   int flow_tile = 0;
 
   // guide beats waiting for their depth beat
@@ -697,6 +698,7 @@ module kyllini_sde_tb;
     if (closes) begin
       lum_in_tile = 1'b0;
       flow_check = flows_on(index);
+      flow_waited = 1'b0;
       flow_tile = lum_tile;
     end
   endfunction
@@ -709,8 +711,8 @@ module kyllini_sde_tb;
     return pix_accepted_to >= end_index;
   endfunction
 
-  // the next guide tile must follow at once: this one ended normally, the next belongs to the
-  // next table, and that table's pixel tile was in before this guide tile began
+  // the next guide tile must follow after one cycle: this one ended normally, the next belongs to
+  // the next table, and that table's pixel tile was in before this guide tile began
   function automatic bit flows_on(int index);
     int tile;
     tile = lum_tile;
@@ -928,10 +930,17 @@ module kyllini_sde_tb;
 
     pix_transfer = pix_offer && pix_ready_sample;
     lum_transfer = lum_offer && lum_ready_sample;
-    if (flow_check && lum_offer && !lum_ready_sample) begin
-      fail($sformatf("lum_tready low between guide tiles %0d and %0d, the next table being ready", flow_tile,
-                     flow_tile + 1));
-      flow_check = 1'b0;
+    if (flow_check && lum_offer) begin
+      if (lum_ready_sample && !flow_waited) begin
+        fail($sformatf("lum_tready high in the first cycle of the first beat of guide tile %0d", flow_tile + 1));
+        flow_check = 1'b0;
+      end
+      else if (!lum_ready_sample && flow_waited) begin
+        fail($sformatf("lum_tready low for a second cycle between guide tiles %0d and %0d, the next table being ready",
+                       flow_tile, flow_tile + 1));
+        flow_check = 1'b0;
+      end
+      flow_waited = 1'b1;
     end
     dep_transfer = dep_valid_sample && dep_ready_offer;
     if (pix_transfer)
