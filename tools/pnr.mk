@@ -20,7 +20,8 @@ PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
 
 STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl $(PNR_TOOL_SETTINGS)
 
-.PHONY: pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-image pnr-layout-image pnr-clean
+.PHONY: pnr-gate pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-views pnr-image \
+	pnr-layout-image pnr-clean
 
 pnr-outline $(OUTLINE_TCL): $(NETLIST) $(FLOW_SCRIPTS)/outline.py
 	python3 $(FLOW_SCRIPTS)/outline.py $(NETLIST) $(OUTLINE_TCL)
@@ -94,12 +95,49 @@ $(PNR_DIR)/reports/%.rpt: $(PNR_DIR)/final.spef $(STAGE_DEPS) $(FLOW_SCRIPTS)/ti
 	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW=$* REPORT_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/timing_$*.log $(FLOW_SCRIPTS)/timing_report.tcl
 
+# hand-off views of the final layout
+VIEWS_DIR    ?= build/views
+VIEW_CORNERS  = ss tt ff
+VIEW_LIB_FILES_ss = $(SLOW_LIB_FILES)
+VIEW_LIB_FILES_tt = $(TYPICAL_LIB_FILES)
+VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
+VIEW_FILES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .func.sdc .shift.sdc) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .spef): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(PNR_DIR)/final.%
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: constraints/$(DESIGN_NAME).%.sdc
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(VIEWS_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/netlist.tcl
+	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	IN_DB=$< OUT_NETLIST=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/view_netlist.log $(FLOW_SCRIPTS)/netlist.tcl
+
+# write_timing_model counts an input's driving cell into every arc, so the
+# Liberty views are written from a copy of the func SDC without it
+$(PNR_DIR)/$(DESIGN_NAME).view.sdc: constraints/$(DESIGN_NAME).func.sdc
+	mkdir -p $(PNR_DIR)
+	grep -v '^set_driving_cell ' $< > $@
+	@if grep -n set_driving_cell $@; then echo "FAIL views: set_driving_cell left in $@"; rm $@; exit 1; fi
+
+# one session a corner
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/final.spef $(PNR_DIR)/$(DESIGN_NAME).view.sdc $(FLOW_SCRIPTS)/timing_view.tcl
+	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
+	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW_SDC=$(word 2,$^) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" \
+	VIEW_LIBRARY=$(DESIGN_NAME)_$* VIEW_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/view_$*.log $(FLOW_SCRIPTS)/timing_view.tcl
+
 pnr-floorplan: $(PNR_DIR)/2_4_scan_swap.odb
 pnr-place: $(PNR_DIR)/3_3_detail_place.odb
 pnr-cts: $(PNR_DIR)/4_1_cts.odb
 pnr-route: $(PNR_DIR)/5_2_detail_route.odb
 pnr-final: $(PNR_DIR)/final.odb $(PNR_DIR)/final.gds $(PNR_DIR)/final.lef
 pnr-timing: $(foreach view,$(TIMING_VIEWS),$(PNR_DIR)/reports/$(view).rpt)
+pnr-views: $(VIEW_FILES)
 
 # the picture comes from OpenROAD itself, from the DEF, since laypnr draws none
 pnr-image: $(PNR_DIR)/3_3_detail_place.odb
@@ -114,6 +152,16 @@ pnr-layout-image: $(PNR_DIR)/final.odb
 pnr-check: $(PNR_DIR)/3_3_detail_place.odb
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/3_3_detail_place.def \
 		--floorplan-def $(PNR_DIR)/2_4_scan_swap.def --config flow/config.mk
+
+# placement gate: the gate script fails on unconstrained endpoints, illegal macros and cut supplies, and the
+# log on any constraint that matches nothing (STA-0363 to STA-0366 not found, STA-047x does nothing)
+pnr-gate: $(PNR_DIR)/3_3_detail_place.odb
+	mkdir -p $(PNR_DIR)/logs
+	IN_DB=$< OUT_DB=/dev/null $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+		-log $(PNR_DIR)/logs/placement_gate.log $(FLOW_SCRIPTS)/placement_gate.tcl > /dev/null
+	@if grep -E "STA-036[3-6]|STA-047[0-9]" $(PNR_DIR)/logs/placement_gate.log; then \
+		echo "FAIL placement gate: constraints that match nothing"; exit 1; fi
+	@grep "placement gate" $(PNR_DIR)/logs/placement_gate.log
 
 pnr-clean:
 	rm -rf $(PNR_DIR)
