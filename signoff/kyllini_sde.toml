@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/kyllini_sde.v"
-def = "build/pnr/kyllini_sde.final.def"
-gds = "build/pnr/kyllini_sde.final.gds"
+def = "build/pnr/final.def"
+gds = "build/pnr/final.gds"
 
 [[mode]]
 name = "func"

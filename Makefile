@@ -1,0 +1,62 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/kyllini_sde.toml
+VECTORS := build/vectors
+PYTHON ?= python3
+
+include tools/tools.mk
+include tools/pnr.mk
+include tools/checks.mk
+
+.PHONY: help vectors model-test bench lint ci early placed-check signoff views clean
+
+help:
+	@echo "make vectors      reference-model vectors for the testbench"
+	@echo "make model-test   unit tests of the reference model"
+	@echo "make bench        sign-off checks lock, design, bench and mutants"
+	@echo "make synth        synthesis to build/synth"
+	@echo "make eqcheck      equivalence of the synthesized netlist with the RTL"
+	@echo "make pnr-place    floorplan, power grid, scan and placement to build/pnr"
+	@echo "make ci           what CI runs"
+	@echo "make signoff      every level from RTL to GDS, then the sign-off command"
+	@echo "make views        hand-off views of the final layout to build/views"
+
+# test vectors
+$(VECTORS)/.done: model/*.py tests/cases/*.json
+	$(PYTHON) model/vectors.py --all $(VECTORS)
+	touch $@
+
+vectors: $(VECTORS)/.done
+
+model-test:
+	$(PYTHON) -m pytest -q tests
+
+# sign-off groups that need only the sources
+bench: vectors
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8
+
+# constraints and taps on the placed design
+early: pnr-place
+	signoff run $(CONFIG) --early $(PNR_DIR)/3_3_detail_place.def
+
+placed-check: pnr-place
+	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_3_detail_place.def \
+		--floorplan-def $(PNR_DIR)/2_4_scan_swap.def --config flow/config.mk
+
+ci: model-test bench synth eqcheck pnr-place pnr-gate early placed-check
+
+# every result from a clean checkout: layout to GDS, the sign-off command, then the project's own checks
+signoff: vectors
+	$(MAKE) synth
+	$(MAKE) pnr-final pnr-timing pnr-layout-image
+	signoff run $(CONFIG) -j 8 || true
+	$(MAKE) -k checks SCAN_DB=$(PNR_DIR)/final.odb
+	@grep -h "^SIGNOFF" build/signoff/kyllini_sde/report.txt 2>/dev/null || true
+
+# hand-off views, and the reserved M7 bands open in their abstract
+views: pnr-views
+	$(MAKE) check-m7-bands BANDS_LEF=$(VIEWS_DIR)/kyllini_sde.lef
+
+clean:
+	rm -rf build/*
