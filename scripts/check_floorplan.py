@@ -220,6 +220,13 @@ class Design:
                 if not special:
                     self.signal_layers.add(layer)
                 continue
+            if token == "RECT" and last is not None:
+                end = tokens.index(")", index)
+                x1, y1, x2, y2 = (float(value) / self.dbu for value in tokens[index + 2: end])
+                if layer == "M7":
+                    self.m7_shapes.append((last[0] + x1, last[1] + y1, last[0] + x2, last[1] + y2, "patch of " + net))
+                index = end + 1
+                continue
             if token == "(":
                 end = tokens.index(")", index)
                 values = tokens[index + 1: end]

@@ -1,0 +1,15 @@
+# one corner a session, since with several loaded every view gets the slow
+# corner's clock-to-output
+set_thread_count $::env(NUM_CORES)
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(IN_DB)
+read_spef $::env(SPEF_FILE)
+
+# the view's SDC has no set_driving_cell, which the model would count into every arc
+set clock_tree_built 1
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name $::env(VIEW_LIBRARY) -cell_name $::env(DESIGN_NAME) $::env(VIEW_FILE)
