@@ -311,7 +311,7 @@ module kyllini_sde #(
     .table_ce(slice_table_ce),
     .table_addr(slice_table_addr),
     .table_rdata(slice_table_rdata),
-    .table_ready(table_ready),
+    .table_shown(table_ready),
     .table_tag(table_tag),
     .table_release(table_release),
     .lum_framing_event(lum_framing_event)

@@ -15,7 +15,7 @@ module slice (
   output logic         dep_tvalid,
   input  logic         dep_tready,
 
-  input  logic         table_ready,
+  input  logic         table_shown,
   input  logic [3:0]   table_tag,
   output logic         table_ce,
   output logic [7:0]   table_addr,
@@ -51,6 +51,14 @@ module slice (
   guide_beat_t incoming;
 
   assign accept = lum_tvalid & lum_tready;
+
+  // The release leaves slice through a register, to keep the guide port off
+  // tile control's table state, so the next table is shown a cycle later and
+  // the table is hidden for that cycle.
+  logic table_ready;
+  logic release_wait;
+
+  assign table_ready = table_shown & ~release_wait;
   assign beat_start = lum_tuser[0];
   assign beat_at_end = port_index == 14'd16383;
   assign beat_drop = ~beat_start & ~port_open;
@@ -281,9 +289,17 @@ module slice (
   end
 
   // Tile control shows the next table's table_ready and table_tag, and routes
-  // reads to it, from the cycle after a release, which the port compare and
-  // the first read of the next table rely on.
-  assign table_release = any_release;
+  // reads to it, from the cycle after the registered release, which the port
+  // compare and the first read of the next table rely on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      release_wait <= 1'b0;
+    end else begin
+      release_wait <= any_release;
+    end
+  end
+
+  assign table_release = release_wait;
 
   // record prefetch, two words a cell, each request waiting for a ready table
   logic fetch_go;
