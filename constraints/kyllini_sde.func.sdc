@@ -61,11 +61,11 @@ set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]
     scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 
-# The shift mode times the scan ports against their 1 ns at 5 ns. Here the core chain ends get the whole clk
-# period, which is tighter than shift needs, and chain 15 gets the 4 ns that shift leaves it.
-set_input_delay {*}$core -max 0 $core_scan_in
+# The shift mode times the scan ports against their 1 ns at 5 ns. Here the core chain ends get 100 ps outside,
+# which leaves them most of the clk period, and chain 15 gets the 4 ns that shift leaves it.
+set_input_delay {*}$core -max 100 $core_scan_in
 set_input_delay {*}$core -min 0 $core_scan_in
-set_output_delay {*}$core -max 0 $core_scan_out
+set_output_delay {*}$core -max 100 $core_scan_out
 set_output_delay {*}$core -min 0 $core_scan_out
 set_input_delay {*}$apb -max 6000 [get_ports {scan_in[15]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[15]}]

@@ -243,10 +243,10 @@ Depth stream
 Each accepted guide beat produces one depth beat, in order. ``dep_tdata[15:0]`` is the even pixel's disparity and
 ``dep_tdata[31:16]`` the odd pixel's, each an unsigned 12.4 number. ``dep_tuser[i]`` is the valid bit of pixel i, and an
 invalid pixel's disparity is 0. ``dep_tlast`` is 1 on the depth beat that answers the guide beat that closed the guide
-tile. The depth beat follows its guide beat by at most 7 cycles when ``dep_tready`` is high. In this design it takes at
-most 5 cycles, except for the first beat of a guide tile that starts inside another guide tile, which is taken before
-its tag is compared. That beat takes up to 7 cycles when its result table is ready, and otherwise its depth beat waits
-until the table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
+tile. In a guide stream without framing errors, each depth beat follows its guide beat by at most 7 cycles when
+``dep_tready`` is high, and this design takes 5. A first beat that arrives inside another guide tile is a framing error
+and is taken before its tag is compared. Its depth beat takes 8 cycles when its result table is ready, because slice
+releases the old table through a register, and otherwise waits until the table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
 ``dep_tvalid`` is 0 during a core reset.
 
 Tiles and tags

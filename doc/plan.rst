@@ -168,8 +168,9 @@ Throughput
      - at most 13,500
      - 24 passes of 512 cycles (1,024 vertices, two lanes), plus a drain of the write pipeline after each pass
    * - Slice
-     - 16,384 plus a few cycles at each table change
-     - one guide beat a cycle; the next cell's record is prefetched
+     - 16,385
+     - one guide beat a cycle, and one cycle at each tile boundary in which the first beat is compared with the
+       table's tag before it is taken
    * - Required
      - 16,448
      - one tile per 16,448 cycles, measured with sources always valid, the sink always ready and 8 iterations
@@ -348,7 +349,8 @@ crossing has no reset and loads only when a transfer starts, and it is stable wh
 Floorplan
 ---------
 
-Data flows west to east through five vertical regions.
+Data flows west to east through five vertical regions. The widths below are those of the current outline
+(324.9 by 205.2 um), which the floorplan script derives from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -357,29 +359,37 @@ Data flows west to east through five vertical regions.
      - Width
      - Contents
    * - West
-     - about 60 um
+     - 45.1 um
      - pixel input, cost and splat accumulate; pixel pins on the west edge
    * - West bank column
-     - 84.5 um
-     - banks 0 and 2 of both buffers around a pin channel of about 18 um
+     - 96.5 um
+     - banks 0 and 2 of both buffers around a pin channel of 30 um
    * - Engine column
-     - about 40 um
+     - 30.1 um
      - splat merge, the blur lanes and decide
    * - East bank column
-     - 84.5 um
-     - banks 1 and 3 of both buffers around a pin channel of about 18 um
+     - 96.5 um
+     - banks 1 and 3 of both buffers around a pin channel of 30 um
    * - East
-     - about 60 um
-     - the two result tables and slice; depth pins on the east edge
+     - 57.0 um
+     - an 8 um channel, the two result tables (16.72 um) and slice; depth pins on the east edge
 
 Each bank column holds four 256x256 banks, two stacked on each side of a vertical pin channel. Buffer 0's banks face
 east into the channel and buffer 1's face west, so one channel holds the ports, read registers and hold buffers of
 four banks. Bank bit 0 alternates at every blur step, so each channel serves the two reads or the two writes of a
 cycle. The crossbar between the channels and the engines runs on M5 and M6 over the banks, which obstruct only M1 to
-M4. The SRAMs stand flush with the north edge of the core, two macros of 84 um taking 168 um, which leaves a band along
-the south edge for the guide luma, APB, clock, reset and scan pins and the APB registers. The macro pins are on one
-vertical edge of each SRAM, so the orientation sets which side faces a channel. Macros are placed by script, by query
-of their master names, on the manufacturing grid.
+M4. The two banks of a stack stand 8 um apart, and the rows in that gap are removed over the banks, so the gap is a
+routing corridor at the height where the bank-select logic of a column gathers. The channel's cells at each corridor
+mouth are held to 40% density. The first global route of an 18 um channel with stacked banks abutting overflowed on M6
+by 1,857 tracks at the junction of the two banks, and routed setup fell to -353 ps (the run record "Crossbar
+congestion over the inner banks" has the figures).
+
+The SRAMs stand flush with the north edge of the core, two macros of 84 um and the corridor taking 176 um, which
+leaves a band of 29.2 um along the south edge for the guide luma, APB, clock, reset and scan pins and the APB
+registers. The guide pins take the east end of the south edge, below slice, because slice decides on a waiting first
+beat from its tag bits in their own cycle. The macro pins are on one vertical edge of each SRAM, so the orientation
+sets which side faces a channel. Macros are placed by script, by query of their master names, on the manufacturing
+grid.
 
 Outline
 ~~~~~~~
@@ -387,8 +397,8 @@ Outline
 The outline is a rectangle of 1.6 to 1, wider than tall, at 52% starting utilization counting macros. The macros take
 8 x 33.25 x 84 + 2 x 16.72 x 84 = 25,153 um2. With a standard-cell area A from the first synthesis, the core area is
 (25,153 + A) / 0.52, its height sqrt(area / 1.6) and its width 1.6 times that. The floorplan script computes the figure
-from the netlist. The plan's estimate of A = 9,000 um2 gives a core of about 324 by 203 um, and the five regions above
-fill its width.
+from the netlist. With A = 9,516 um2 (scan flops counted) from the current netlist, the core is 324.9 by 205.2 um, its height
+rounded to the 2.16 um of a row pair so that the SRAMs flush north land on rows.
 
 Layers and power
 ----------------

@@ -61,6 +61,7 @@ export CORRIDOR_MOUTH_DEPTH = 6.0
 # floorplan: pins
 export PIN_LAYER_H        = M4
 export PIN_LAYER_V        = M5
+export GUIDE_PIN_SPAN     = 60
 
 # power grid and reserved M7 bands
 export M7_BAND_PITCH      = 10.368

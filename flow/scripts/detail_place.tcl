@@ -1,6 +1,8 @@
 source $::env(FLOW_SCRIPTS)/load.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# a buffer at every port, after stitching has joined the scan ports
+buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 

@@ -66,9 +66,10 @@ place_ports $scan_pairs south $core_lx $core_ux
 place_ports {pclk presetn} south [expr {$middle_x - 12}] [expr {$middle_x - 4}]
 place_ports {clk rst_n scan_en} south [expr {$middle_x - 4}] [expr {$middle_x + 8}]
 
-# guide luma in the east half, registers in the west half
+# guide luma at the east end of the south edge, below slice, whose first-beat
+# decision takes the guide bits in their own cycle; registers in the west half
 place_ports [ports_matching apb_*] south $core_lx [expr {$middle_x - 12}]
-place_ports [ports_matching lum_*] south [expr {$middle_x + 8}] $core_ux
+place_ports [ports_matching lum_*] south [expr {$core_ux - $::env(GUIDE_PIN_SPAN)}] $core_ux
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
