@@ -99,7 +99,8 @@ export CLOCK_GATE_MASTERS = ICG*
 export CLOCK_GATE_CLOCK_PIN = CLK
 export CTS_WIRE_LAYER     = M5
 export CTS_MAX_SINK_SLEW  = 50
-export SETUP_SLACK_MARGIN = 0
+# routing costs the crossbar paths 10 to 30 ps after the tree, so repair before routing aims 20 ps past zero
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN  = 10
 
 # global route

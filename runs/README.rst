@@ -1,0 +1,92 @@
+Runs
+====
+
+One row per layout run that decided something, in order. WNS and TNS are setup at SS in ``func``, hold is the worst
+hold slack at the fast corner, overflow is global route tracks over the adjusted capacity after repair, and DRC is the
+router's violation count after detailed routing. Rows marked "flow" come from the flow's own reports
+(``flow/scripts/timing_report.tcl``, one session per mode and corner on the extracted layout), rows marked "sign-off"
+from ``signoff run``. Figures that involve the SRAM macros rest on their typical-only views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Netlist, commit
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Core area
+     - Record
+   * - first placement
+     - 50,752 cells
+     - placement, ideal clocks
+     - +27.7 ps
+     - 0
+     -
+     - 1,193 (estimate)
+     -
+     - 325.9 x 205.2 um
+     - ``place_first_netlist.rst``
+   * - crossbar congestion
+     - 50,234 cells
+     - clock tree to route
+     - -353 to -33 ps
+     -
+     - +10.9 ps
+     - 1,857 to 12
+     - 0
+     - 325.9 x 205.2 um
+     - ``route_crossbar_congestion.rst``
+   * - SRAM clock hookup
+     - 50,234 cells
+     - clock tree
+     -
+     -
+     - 0 SRAM misses
+     -
+     -
+     - 325.9 x 205.2 um
+     - ``cts_sram_clock.rst``
+   * - second netlist, flow
+     - 49,900 cells
+     - final
+     - -97.0 ps
+     - -3,756 ps
+     - +8.4 ps
+     - 14
+     - 0
+     - 324.9 x 205.2 um
+     - ``route_final_layout.rst``, ``route_leakage_recovery.rst``
+   * - first whole sign-off
+     - 2f217ca
+     - sign-off
+     - -17.8 ps
+     - -133 ps
+     - met
+     - 14
+     - 0
+     - 324.9 x 205.2 um
+     - ``timing_guide_port.rst``
+   * - registered release, flow
+     - eb8f24c
+     - final
+     - -18.3 ps
+     - -382 ps
+     - +9.6 ps
+     -
+     - 0
+     - 324.9 x 205.2 um
+     - ``timing_guide_port.rst``
+   * - 20 ps setup margin in repair, flow
+     - 734e4d4
+     - final
+     - -13.4 ps
+     - -147 ps
+     -
+     -
+     - 0
+     - 324.9 x 205.2 um
+     - ``timing_blur_crossbar.rst``

@@ -1,0 +1,86 @@
+# Kyllini-SDE
+
+Kyllini-SDE is the bilateral-grid stereo depth engine of a 16-camera capture processor. It takes rectified left and
+right luma two pixels a cycle, builds a cost volume of 16 disparity candidates on a bilateral grid (16 by 16 pixel
+cells, 8 luma bins), blurs it, decides a 12.4 sub-pixel disparity for each grid vertex and slices the result back to
+pixels against a guide luma stream. It is one flat hard macro on ASAP7, `kyllini_sde`, with about 50,000 standard
+cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die holds four instances.
+
+<img src="runs/kyllini_sde_layout.png" width="480" alt="Routed layout: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
+
+**Status: not signed off.** The last whole sign-off run ended SIGNOFF FAIL on setup in `func` at the slow corner
+(see the table and "Open items"). Every other group that it ran passed or is listed below.
+
+## Targets and results
+
+Figures are from commit 734e4d4 (RTL, constraints and flow), laid out with `make synth pnr-final`, and from the
+sign-off run `signoff run signoff/kyllini_sde.toml` on that layout, except where the source column says otherwise.
+Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
+
+| Target | Required | Result | Source |
+|---|---|---|---|
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | SIGNOFF_SETUP | sign-off `slack` |
+| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | SIGNOFF_HOLD | sign-off `slack` |
+| Scan shift, 200 MHz | slack >= 0 | SIGNOFF_SHIFT | sign-off `slack` |
+| Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
+| Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
+| Standard cells | about 50,000 | SIGNOFF_CELLS placed, 49,811 synthesized | sign-off `placement`, `size` |
+| Outline | 1.6:1 at 52% starting utilization | 324.9 x 205.2 um core (1.58:1), 52.4% at the floorplan | `flow/outline.tcl`, `make check-utilization` |
+| Static IR drop per rail, TT | at most 3% | SIGNOFF_IR | sign-off `ir` (estimate) |
+| SLVT share by cell count | at most 35% | VT_SLVT | `make check-vt` on the final DEF |
+| RVT share by cell count | at least 30% | VT_RVT | `make check-vt` on the final DEF |
+| TT leakage before and after recovery | reported | LEAK_BEFORE mW before, LEAK_AFTER mW after (cells alone) | flow leakage stage (estimate) |
+| Reserved M7 tracks | one third, no block shape | 31 bands over 33.0% of the width, 0 shapes on them | `make check-m7-bands` |
+| Routing | M1 to M7, no violation | SIGNOFF_ROUTING | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | SIGNOFF_DECKS | sign-off `drc`, `lvs` |
+| Power at the workload | reported | SIGNOFF_POWER | sign-off `power` (estimate) |
+
+## Open items
+
+The project's own misses and the sign-off command's failures stand in `signoff/pending`, each with its figure. In
+short:
+
+- Setup at SS in `func` misses by a few tens of picoseconds on paths inside blur (bank read data, crossbar and a 16-bit
+  add in one cycle) and slice. The guide-port paths that failed the first run were removed by registering the table
+  release (`runs/timing_guide_port.rst`).
+- A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
+  waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
+  in `doc/interface.rst`.
+- The locked limits give `cells = 100000`, while the requirements plan about 50,000 cells; the design holds 49,811
+  synthesized cells, so the size check passes either way.
+- RTL freeze is not declared yet, since the setup misses may still need RTL changes.
+
+## Building and testing
+
+The project needs the sign-off command `signoff` (1.6d), the synthesis, layout, simulation and equivalence tools
+listed in `tools/README.rst`, Verilator, OpenROAD and KLayout, Python 3 with numpy, and pytest for the model's tests.
+Everything that names the synthesis, layout, simulation or equivalence tool stands in `tools/`.
+
+| Command | What it does |
+|---|---|
+| `bash .ci/run` | the CI test: installs pytest and runs `make ci` |
+| `make ci` | model tests; `signoff run signoff/kyllini_sde.toml --only lock,design,bench,coverage,mutants`; synthesis; equivalence of the netlist with the RTL; floorplan, power grid, scan and placement; the placement gate; `signoff run --early` on the placed DEF; the floorplan and scan check |
+| `make vectors` | stimulus and expected depth from the reference model, into `build/vectors` |
+| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks |
+| `make views` | GDS, LEF abstract, netlist, SPEF, SDCs and one Liberty view per corner, into `build/views` |
+| `make checks` | scan shift simulation, four-state reset simulation, Vt shares, leakage, utilization, port skew, M7 bands |
+
+`build/` is scratch. Nothing under it is committed.
+
+## Repository
+
+| Path | Contents |
+|---|---|
+| `doc/plan.rst` | the specification: arithmetic, tile pipeline, memories and bank map, clocking and resets, floorplan, layers and power, timing budgets |
+| `doc/interface.rst` | ports, streams, framing, tags, registers, resets and the outcome wherever requests meet |
+| `doc/design_review.rst` | the review findings and the test or run that covers each |
+| `doc/integration.rst` | pins, supplies, reserved M7 bands and the hand-off views |
+| `rtl/` | the RTL, one module per file |
+| `tb/` | the top-level testbench, the SRAM behavioural models, the scan and reset simulations' benches |
+| `model/`, `tests/` | the bit-exact reference model, its tests, and the bench cases and bad inputs of the checks |
+| `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
+| `flow/` | layout settings and scripts by stage |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run records, report excerpts and layout pictures |
+| `tools/` | tool rules and scripts, and which tool runs each step |
