@@ -136,10 +136,3 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay 840 -ignore_clock_latency -from [get_ports presetn]
 # no removal check against an asynchronous pin
 set_false_path -hold -from [get_ports presetn]
-
-# design rules of the flow
-# The crossbar wires run 50 to 80 um over the banks from the pin-channel read registers, and at the Liberty limit
-# their drivers left 180 ps slews and 110 ps stages on the blur paths. The flow holds data slews to 90 ps so that
-# repair buffers those wires.
-set_max_transition 90 [current_design]
-

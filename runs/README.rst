@@ -90,3 +90,13 @@ from ``signoff run``. Figures that involve the SRAM macros rest on their typical
      - 0
      - 324.9 x 205.2 um
      - ``timing_blur_crossbar.rst``
+   * - 90 ps slew limit in the flow, dropped
+     - add0fb9
+     - final
+     - -16.5 ps
+     - -96.5 ps
+     - +7.1 ps
+     -
+     - 0
+     - 324.9 x 205.2 um
+     - ``timing_blur_crossbar.rst``

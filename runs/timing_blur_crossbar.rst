@@ -34,27 +34,27 @@ sign-off SDC.
    * - Change
      - WNS
      - TNS
-     - Failing endpoints
+     - Cells (final)
      - Worst endpoint
    * - none (the layout of the second sign-off run)
      - -18.3 ps
      - -382 ps
-     - 21 listed
+     - 62,415
      - ``blur`` result register
    * - repair before routing aims 20 ps past zero (``SETUP_SLACK_MARGIN``)
      - -13.4 ps
      - -147 ps
-     - 21 listed
+     - 62,635
      - ``blur`` result register
    * - as above, and data slews held to 90 ps in the flow's SDC
      - -16.5 ps
      - -96.5 ps
-     - 10 listed
+     - 82,251
      - ``splat_merge.write_record``
 
-The slew limit buffered the crossbar wires, and no blur path is left among the failing ones. The worst ends are now the
-merge write record (the same crossbar into the engine column, the other way) and slice's weight step. Both changes
-are kept.
+The slew limit buffered the crossbar wires, and no blur path was left among the failing ones, but it held every data
+net to 90 ps and added about 19,600 buffers, a third more cells than the design's 62,600, for a worse WNS. It was
+dropped. The repair margin is kept, and its layout is the one signed off last.
 
 Not done
 --------
