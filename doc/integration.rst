@@ -1,7 +1,7 @@
 Kyllini-SDE integration
 =======================
 
-``kyllini_sde`` is a flat hard macro on ASAP7 of 331.776 by 213.84 um, with its origin at the lower left corner and
+``kyllini_sde`` is a flat hard macro on ASAP7 of 332.208 by 213.84 um, with its origin at the lower left corner and
 ten SRAM macros inside. Its ports are specified in :doc:`interface`. The views that the chip needs are built by
 ``make views`` into ``build/views`` and are listed under `Hand-off views`_.
 
@@ -25,7 +25,7 @@ Signal pins lie on three edges. The north edge has none.
    * - south
      - M5
      - ``apb_*`` from x = 4 to 153 um, then ``pclk``, ``presetn``, ``clk``, ``rst_n`` and ``scan_en`` from x = 156 to
-       172 um, then ``lum_*`` from x = 177 to 325 um
+       172 um, and ``lum_*`` from x = 270 to 328 um, at the east end below slice
    * - south
      - M5
      - ``scan_in`` and ``scan_out`` in pairs between the others across the whole edge, chain 15 westmost, then chains

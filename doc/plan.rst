@@ -350,7 +350,7 @@ Floorplan
 ---------
 
 Data flows west to east through five vertical regions. The widths below are those of the current outline
-(324.9 by 205.2 um), which the floorplan script derives from the netlist.
+(325.3 by 205.2 um), which the floorplan script derives from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -397,7 +397,7 @@ Outline
 The outline is a rectangle of 1.6 to 1, wider than tall, at 52% starting utilization counting macros. The macros take
 8 x 33.25 x 84 + 2 x 16.72 x 84 = 25,153 um2. With a standard-cell area A from the first synthesis, the core area is
 (25,153 + A) / 0.52, its height sqrt(area / 1.6) and its width 1.6 times that. The floorplan script computes the figure
-from the netlist. With A = 9,516 um2 (scan flops counted) from the current netlist, the core is 324.9 by 205.2 um, its height
+from the netlist. With A = 9,553 um2 (scan flops counted) from the current netlist, the core is 325.3 by 205.2 um, its height
 rounded to the 2.16 um of a row pair so that the SRAMs flush north land on rows.
 
 Layers and power

@@ -2,7 +2,7 @@ Runs
 ====
 
 One row per layout run that decided something, in order. WNS and TNS are setup at SS in ``func``, hold is the worst
-hold slack at the fast corner, overflow is global route tracks over the adjusted capacity after repair, and DRC is the
+hold slack at the fast corner, overflow is global route tracks over the adjusted capacity after repair (each such edge still has free tracks), and DRC is the
 router's violation count after detailed routing. Rows marked "flow" come from the flow's own reports
 (``flow/scripts/timing_report.tcl``, one session per mode and corner on the extracted layout), rows marked "sign-off"
 from ``signoff run``. Figures that involve the SRAM macros rest on their typical-only views and are estimates.
@@ -78,7 +78,7 @@ from ``signoff run``. Figures that involve the SRAM macros rest on their typical
      - +9.6 ps
      -
      - 0
-     - 324.9 x 205.2 um
+     - 325.3 x 205.2 um
      - ``timing_guide_port.rst``
    * - 20 ps setup margin in repair, flow
      - 734e4d4
@@ -88,7 +88,7 @@ from ``signoff run``. Figures that involve the SRAM macros rest on their typical
      -
      -
      - 0
-     - 324.9 x 205.2 um
+     - 325.3 x 205.2 um
      - ``timing_blur_crossbar.rst``
    * - 90 ps slew limit in the flow, dropped
      - add0fb9
@@ -98,5 +98,15 @@ from ``signoff run``. Figures that involve the SRAM macros rest on their typical
      - +7.1 ps
      -
      - 0
-     - 324.9 x 205.2 um
+     - 326.6 x 205.2 um (51,805 cells)
      - ``timing_blur_crossbar.rst``
+   * - third whole sign-off
+     - 8d6690e
+     - sign-off
+     - -3.4 ps
+     - -8.0 ps
+     - +3.6 ps
+     - 101
+     - 0
+     - 325.3 x 205.2 um
+     - ``timing_blur_crossbar.rst``, ``signoff_kyllini_sde.txt``

@@ -56,6 +56,19 @@ The slew limit buffered the crossbar wires, and no blur path was left among the 
 net to 90 ps and added about 19,600 buffers, a third more cells than the design's 62,600, for a worse WNS. It was
 dropped. The repair margin is kept, and its layout is the one signed off last.
 
+Sign-off of the adopted layout
+------------------------------
+
+The third whole sign-off run, on the layout of commit 8d6690e (repair margin, no slew limit), read the same paths 10 ps
+better than the flow's own extraction::
+
+    fail setup/func/SS: -0.003439 ns (at least 0), buffer[0].bank[1].port.read_data[112]$_DFF_P_/QN to
+         blur.g_lane[1].g_field[8].result[13]$_DFF_P_/D; 4 of 35949 endpoints miss, by 0.007997 ns in all
+
+A second ECO round was tried on that routed layout, with the sign-off run's own SPEF read in place of the flow's
+extraction and repair aiming 10 ps past zero. Repair found 140 endpoints under the margin but resized only 8 cells,
+added 426 hold buffers, and left the flow's report at -13.4 ps, so the round was not kept.
+
 Not done
 --------
 

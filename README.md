@@ -8,47 +8,52 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 
 <img src="runs/kyllini_sde_layout.png" width="480" alt="Routed layout: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: not signed off.** The last whole sign-off run ended SIGNOFF FAIL on setup in `func` at the slow corner
-(see the table and "Open items"). Every other group that it ran passed or is listed below.
+**Status: not signed off.** The last whole sign-off run ended SIGNOFF FAIL with 27 checks passed and one failed: setup
+in `func` at the slow corner, by 3.4 ps on 4 endpoints. That miss stands in `signoff/pending`. Every other check that
+applies passed, in both modes and at every corner.
 
 ## Targets and results
 
-Figures are from commit 734e4d4 (RTL, constraints and flow), laid out with `make synth pnr-final`, and from the
-sign-off run `signoff run signoff/kyllini_sde.toml` on that layout, except where the source column says otherwise.
+Figures are from commit 8d6690e (RTL, constraints and flow), laid out with `make synth pnr-final`, and from the
+whole sign-off run `signoff run signoff/kyllini_sde.toml --record` on that layout (runs/signoff.csv), except where the
+source column says otherwise. The checks `size`, `equiv` and `gatesim` were run again on the layout's own synthesized
+netlist, since the whole run had read a later netlist of a flow experiment (`runs/signoff_kyllini_sde.txt`).
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | SIGNOFF_SETUP | sign-off `slack` |
-| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | SIGNOFF_HOLD | sign-off `slack` |
-| Scan shift, 200 MHz | slack >= 0 | SIGNOFF_SHIFT | sign-off `slack` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | -3.4 ps on 4 of 35,949 endpoints, TNS -8.0 ps (open) | sign-off `slack` |
+| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +3.6 ps (FF), +23.3 ps (SS) | sign-off `slack` |
+| Scan shift, 200 MHz | slack >= 0 | setup +577 ps, hold +3.6 ps | sign-off `slack` |
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
 | Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
-| Standard cells | about 50,000 | SIGNOFF_CELLS placed, 49,811 synthesized | sign-off `placement`, `size` |
+| Standard cells | about 50,000 | 62,756 (16,885 scan flops, clock tree, 6,729 hold buffers) placed, 49,811 synthesized | sign-off `placement`, `size` |
 | Outline | 1.6:1 at 52% starting utilization | 324.9 x 205.2 um core (1.58:1), 52.4% at the floorplan | `flow/outline.tcl`, `make check-utilization` |
-| Static IR drop per rail, TT | at most 3% | SIGNOFF_IR | sign-off `ir` (estimate) |
-| SLVT share by cell count | at most 35% | VT_SLVT | `make check-vt` on the final DEF |
-| RVT share by cell count | at least 30% | VT_RVT | `make check-vt` on the final DEF |
-| TT leakage before and after recovery | reported | LEAK_BEFORE mW before, LEAK_AFTER mW after (cells alone) | flow leakage stage (estimate) |
+| Static IR drop per rail, TT | at most 3% | 1.75% (12.3 mV) | sign-off `ir` (estimate) |
+| SLVT share by cell count | at most 35% | 4.9% (3,045 cells) | `make check-vt` on the final DEF |
+| RVT share by cell count | at least 30% | 92.0% (57,745 cells) | `make check-vt` on the final DEF |
+| TT leakage before and after recovery | reported | 0.1075 mW before, 0.0465 mW after (cells alone) | flow leakage stage (estimate) |
 | Reserved M7 tracks | one third, no block shape | 31 bands over 33.0% of the width, 0 shapes on them | `make check-m7-bands` |
-| Routing | M1 to M7, no violation | SIGNOFF_ROUTING | sign-off `routing` |
-| DRC and LVS | no class beyond a stock block's | SIGNOFF_DECKS | sign-off `drc`, `lvs` |
-| Power at the workload | reported | SIGNOFF_POWER | sign-off `power` (estimate) |
+| Routing | M1 to M7, no violation | 0 router violations, no open or short; 815 mm of wire | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | DRC pass (148,725 markers in 18 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
+| Power at the workload | reported | 84.2 mW (SRAM macros 51.6, clock 6.4, leakage 1.3) | sign-off `power` (estimate) |
 
 ## Open items
 
-The project's own misses and the sign-off command's failures stand in `signoff/pending`, each with its figure. In
-short:
-
-- Setup at SS in `func` misses by a few tens of picoseconds on paths inside blur (bank read data, crossbar and a 16-bit
-  add in one cycle) and slice. The guide-port paths that failed the first run were removed by registering the table
-  release (`runs/timing_guide_port.rst`).
+- Setup at SS in `func` misses by 3.4 ps on 4 endpoints (TNS -8.0 ps), all blur result registers fed over the
+  crossbar from the pin-channel read registers. The flow's own report of the same layout reads -13.4 ps. The
+  guide-port paths that failed the first whole run were removed by registering the table release
+  (`runs/timing_guide_port.rst`), and a repair margin took the crossbar paths from -13.2 to -3.4 ps at sign-off
+  (`runs/timing_blur_crossbar.rst`). A second ECO round on the sign-off run's own parasitics resized 8 cells and moved
+  nothing. The next step is a pipeline stage before the blur add, which takes the read-to-write lag from 5 to 7.
+- RTL freeze is not declared, since that step changes the RTL.
 - A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
   waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
   in `doc/interface.rst`.
-- The locked limits give `cells = 100000`, while the requirements plan about 50,000 cells; the design holds 49,811
-  synthesized cells, so the size check passes either way.
-- RTL freeze is not declared yet, since the setup misses may still need RTL changes.
+- The locked limits give `cells = 100000`, while the requirements plan about 50,000 cells. The design holds about
+  50,400 synthesized cells, so the size check passes either way.
+- The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
+  LVS take them as black boxes under their LEF.
 
 ## Building and testing
 
