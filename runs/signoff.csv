@@ -11,6 +11,6 @@ kyllini_sde,max_delays_ns,0.84
 kyllini_sde,period_ns,0.8417
 kyllini_sde,power_mw,84.2266
 kyllini_sde,setup_slack_ns,-0.003439
-kyllini_sde,synth_cells,51795
+kyllini_sde,synth_cells,50410
 kyllini_sde,timed_endpoints,72082
 kyllini_sde,wire_length_um,815101

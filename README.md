@@ -27,7 +27,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 | Scan shift, 200 MHz | slack >= 0 | setup +577 ps, hold +3.6 ps | sign-off `slack` |
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
 | Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
-| Standard cells | about 50,000 | 62,756 (16,885 scan flops, clock tree, 6,729 hold buffers) placed, 49,811 synthesized | sign-off `placement`, `size` |
+| Standard cells | about 50,000 | 62,756 placed (16,885 scan flops, clock tree, 6,729 hold buffers), 50,410 synthesized | sign-off `placement`, `size` |
 | Outline | 1.6:1 at 52% starting utilization | 324.9 x 205.2 um core (1.58:1), 52.4% at the floorplan | `flow/outline.tcl`, `make check-utilization` |
 | Static IR drop per rail, TT | at most 3% | 1.75% (12.3 mV) | sign-off `ir` (estimate) |
 | SLVT share by cell count | at most 35% | 4.9% (3,045 cells) | `make check-vt` on the final DEF |
