@@ -28,12 +28,15 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
 | Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
 | Standard cells | about 50,000 | 62,756 placed (16,885 scan flops, clock tree, 6,729 hold buffers), 50,410 synthesized | sign-off `placement`, `size` |
-| Outline | 1.6:1 at 52% starting utilization | 324.9 x 205.2 um core (1.58:1), 52.4% at the floorplan | `flow/outline.tcl`, `make check-utilization` |
+| Outline | 1.6:1 at 52% starting utilization | 325.3 x 205.2 um core (1.585:1), 52.4% at the floorplan, 54.5% final | `flow/outline.tcl`, `make check-utilization`, sign-off `placement` |
 | Static IR drop per rail, TT | at most 3% | 1.75% (12.3 mV) | sign-off `ir` (estimate) |
 | SLVT share by cell count | at most 35% | 4.9% (3,045 cells) | `make check-vt` on the final DEF |
 | RVT share by cell count | at least 30% | 92.0% (57,745 cells) | `make check-vt` on the final DEF |
-| TT leakage before and after recovery | reported | 0.1075 mW before, 0.0465 mW after (cells alone) | flow leakage stage (estimate) |
-| Reserved M7 tracks | one third, no block shape | 31 bands over 33.0% of the width, 0 shapes on them | `make check-m7-bands` |
+| TT leakage before and after recovery | reported | cells 0.1075 mW before, 0.0465 mW after; with the macros 1.3965 and 1.3355 mW | flow leakage stage (estimate) |
+| Reserved M7 tracks | one third, no block shape | 31 bands over 32.9% of the core width, 0 of 50,745 M7 shapes on them, abstract open | `make check-m7-bands` |
+| Scan | full scan, 16 chains | 16,881 scan flops on 16 chains (92 to 1,120 long), every chain shifts | `make check-scan` |
+| Reset | no control output unknown after reset | 7 of 7 known from the first reset cycle, RTL and netlist | `make check-reset` |
+| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 99.0% of lines, 98.7% of branches; mutants 100% and 90% caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Routing | M1 to M7, no violation | 0 router violations, no open or short; 815 mm of wire | sign-off `routing` |
 | DRC and LVS | no class beyond a stock block's | DRC pass (148,725 markers in 18 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
 | Power at the workload | reported | 84.2 mW (SRAM macros 51.6, clock 6.4, leakage 1.3) | sign-off `power` (estimate) |
