@@ -27,7 +27,8 @@ run that covers the finding. A finding whose test or run has not passed yet is l
        writes one bank in the same cycle. Stalling there would take blur to about 17,400 cycles at 8 iterations.
      - high
      - Serpentine walk. Both lanes take the next line in reverse whenever going forward would repeat the bank bit 0 of
-       the previous read.
+       the previous read. The lag is now 7 (a sample register after the crossbar, for timing), which is odd as well;
+       a lag of 6 was simulated once and the bank-port assertion stopped the ``iterations`` run.
      - Bank-port assertions over every tile at 8 iterations, and the measured tile rate in ``workload``
    * - R3
      - Supply via stacks from an M9 strap land on reserved M7 tracks at every rail, leaving the chip about 27% of M7

@@ -186,6 +186,9 @@ be at most 7 cycles without backpressure. In normal streaming the slice pipeline
 the bin and weight decode, the bin selection with the valid-bin rules, the product of the weight and the difference
 of the two disparities, and the rounded sum, which enters the output register. A small output FIFO absorbs
 backpressure, and ``lum_tready`` counts the beats in flight, so it never depends on ``dep_tready`` in the same cycle.
+The FIFO writes every beat into its entries and reads them in order into the output register; a beat that finds the
+entries empty and the output register free goes straight into the output register. ``dep_tready`` therefore enables
+only the output register and the read side, never the entries.
 Slice releases a table as soon as the record of its last cell has been read, so the next table's first cell is
 fetched before the next guide tile starts.
 
@@ -238,8 +241,11 @@ beats later, in the next row, so no read meets a pending write to its own addres
 Blur walk
 ~~~~~~~~~
 
-Each of the two blur lanes reads one vertex and writes one vertex a cycle, and writes each vertex exactly 5 cycles
-after reading it. The lanes walk a pair of parallel lines in lockstep, offset by 2 in one coordinate:
+Each of the two blur lanes reads one vertex and writes one vertex a cycle, and writes each vertex exactly 7 cycles
+after reading it. Of the 7, 3 are the request and read-data registers of the bank port and the macro's read, one is
+the sample register in the engine, after the crossbar and the bank select, two are the two adds of the filter, and the
+last holds the result for the write and for decide. The lanes walk a pair of parallel lines in lockstep, offset by 2
+in one coordinate:
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +268,7 @@ after reading it. The lanes walk a pair of parallel lines in lockstep, offset by
      - cx ^ 2
 
 The lanes therefore use opposite values of bank bit 1 in every cycle. Along a line bank bit 0 alternates, and the
-write lag of 5 is odd, so each lane reads and writes opposite values of bank bit 0. When a lane moves to its next
+write lag of 7 is odd, so each lane reads and writes opposite values of bank bit 0. When a lane moves to its next
 line, it walks that line in reverse whenever going forward would repeat the bank bit 0 of its previous read. Lines
 have an even length, so the reversed walk restores the alternation with no stall. Four banks then serve two reads and
 two writes in every cycle. Between passes blur waits for the last write of the pass, because the next pass reads

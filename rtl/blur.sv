@@ -27,9 +27,11 @@ module blur #(
   localparam logic [1:0] PASS_Y = 2'd1;
   localparam logic [1:0] PASS_Z = 2'd2;
 
-  // Steps 0 to 511 of a pass issue reads and the pass ends at step 516, so the
+  // Each vertex is written 7 cycles after its read is presented (LAG). Steps 0
+  // to 511 of a pass issue reads and the pass ends at step 511 + LAG, so the
   // first read of the next pass is presented in the cycle after the last write.
-  localparam logic [9:0] PASS_END = 10'd516;
+  localparam int LAG = 7;
+  localparam logic [9:0] PASS_END = 10'(511 + LAG);
 
   logic       running;
   logic [3:0] iterations;
@@ -144,31 +146,31 @@ module blur #(
   end
 
   // read tags, index i holds the read presented i cycles ago
-  logic [4:0]           tag_valid;
-  logic [4:0]           tag_final;
-  logic [2:0]           tag_first;
-  logic [3:0]           tag_last;
-  logic [1:0][4:0][1:0] tag_bank;
-  logic [1:0][4:0][7:0] tag_addr;
+  logic [LAG-1:0]           tag_valid;
+  logic [LAG-1:0]           tag_final;
+  logic [3:0]               tag_first;
+  logic [4:0]               tag_last;
+  logic [1:0][LAG-1:0][1:0] tag_bank;
+  logic [1:0][LAG-1:0][7:0] tag_addr;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tag_valid <= 5'd0;
+      tag_valid <= '0;
     end else begin
-      tag_valid <= {tag_valid[3:0], issue};
+      tag_valid <= {tag_valid[LAG-2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    tag_final <= {tag_final[3:0], final_pass};
-    tag_first <= {tag_first[1:0], walk_first};
-    tag_last <= {tag_last[2:0], walk_last};
+    tag_final <= {tag_final[LAG-2:0], final_pass};
+    tag_first <= {tag_first[2:0], walk_first};
+    tag_last <= {tag_last[3:0], walk_last};
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_tag
     always_ff @(posedge clk) begin
-      tag_bank[lane] <= {tag_bank[lane][3:0], lane_bank[lane]};
-      tag_addr[lane] <= {tag_addr[lane][3:0], lane_addr[lane]};
+      tag_bank[lane] <= {tag_bank[lane][LAG-2:0], lane_bank[lane]};
+      tag_addr[lane] <= {tag_addr[lane][LAG-2:0], lane_addr[lane]};
     end
   end
 
@@ -182,7 +184,7 @@ module blur #(
   for (genvar lane = 0; lane < 2; lane++) begin : g_hit
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
       assign read_hit[lane][bank] = issue && (lane_bank[lane] == 2'(bank));
-      assign write_hit[lane][bank] = tag_valid[4] && (tag_bank[lane][4] == 2'(bank));
+      assign write_hit[lane][bank] = tag_valid[LAG-1] && (tag_bank[lane][LAG-1] == 2'(bank));
     end
   end
 
@@ -194,8 +196,8 @@ module blur #(
     end else begin
       bank_ce <= read_hit[0] | read_hit[1] | write_hit[0] | write_hit[1];
       bank_we <= write_hit[0] | write_hit[1];
-      write_select[0] <= write_hit[0] & {4{!tag_final[4]}};
-      write_select[1] <= write_hit[1] & {4{!tag_final[4]}};
+      write_select[0] <= write_hit[0] & {4{!tag_final[LAG-1]}};
+      write_select[1] <= write_hit[1] & {4{!tag_final[LAG-1]}};
     end
   end
 
@@ -203,8 +205,8 @@ module blur #(
     always_ff @(posedge clk) begin
       bank_addr[bank] <= ({8{read_hit[0][bank]}} & lane_addr[0])
                        | ({8{read_hit[1][bank]}} & lane_addr[1])
-                       | ({8{write_hit[0][bank]}} & tag_addr[0][4])
-                       | ({8{write_hit[1][bank]}} & tag_addr[1][4]);
+                       | ({8{write_hit[0][bank]}} & tag_addr[0][LAG-1])
+                       | ({8{write_hit[1][bank]}} & tag_addr[1][LAG-1]);
     end
   end
 
@@ -217,9 +219,14 @@ module blur #(
   end
 
   // filter lanes
-  // The sample arriving in a cycle belongs to the read 3 cycles back. It is the
-  // centre of the vertex read 3 cycles back and the right neighbour of the
-  // vertex read 4 cycles back, whose result is written in the next cycle.
+  // The sample arriving in a cycle belongs to the read 3 cycles back. The lane
+  // selects it from its bank and registers it in the engine (sample), so that
+  // the crossbar wire and the select end in a register. In a cycle the sample
+  // is the centre of the vertex read 4 cycles back and the right neighbour of
+  // the vertex read 5 cycles back, whose result is registered in the next
+  // cycle and held one more cycle for the write (written), which makes the
+  // lag 7: the lag must stay odd, so that each lane reads and writes opposite
+  // values of bank bit 0.
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     logic lane_clk;
 
@@ -238,20 +245,22 @@ module blur #(
       logic             first;
       logic             last;
       logic [WIDTH-1:0] value;
+      logic [WIDTH-1:0] sample;
       logic [WIDTH-1:0] current;
       logic [WIDTH-1:0] left;
       logic [WIDTH-1:0] right;
       logic [WIDTH+1:0] partial;
       logic [WIDTH-1:0] total;
       logic [WIDTH-1:0] result;
+      logic [WIDTH-1:0] written;
 
       // select and edge flags are copied per field to keep their fanout low
       always_ff @(posedge lane_clk) begin
         for (int bank = 0; bank < 4; bank++) begin
           select[bank] <= tag_bank[lane][2] == 2'(bank);
         end
-        first <= tag_first[2];
-        last <= tag_last[3];
+        first <= tag_first[3];
+        last <= tag_last[4];
       end
 
       always_comb begin
@@ -262,17 +271,19 @@ module blur #(
       end
 
       // the rounding constant enters as a carry into bit 1
-      assign left = first ? value : current;
-      assign right = last ? current : value;
+      assign left = first ? sample : current;
+      assign right = last ? current : sample;
       assign total = WIDTH'((partial + {2'b00, right}) >> 2);
 
       always_ff @(posedge lane_clk) begin
-        current <= value;
-        partial <= {{2'b00, left[WIDTH-1:1]} + {1'b0, value} + {{WIDTH{1'b0}}, 1'b1}, left[0]};
+        sample <= value;
+        current <= sample;
+        partial <= {{2'b00, left[WIDTH-1:1]} + {1'b0, sample} + {{WIDTH{1'b0}}, 1'b1}, left[0]};
         result <= total;
+        written <= result;
       end
 
-      assign filtered[lane][14*field +: WIDTH] = result;
+      assign filtered[lane][14*field +: WIDTH] = written;
     end
   end
 
@@ -281,14 +292,14 @@ module blur #(
     logic [7:0] addr;
     logic [1:0] bank;
 
-    assign addr = tag_addr[lane][4];
-    assign bank = tag_bank[lane][4];
+    assign addr = tag_addr[lane][LAG-1];
+    assign bank = tag_bank[lane][LAG-1];
 
     always_ff @(posedge clk) begin
       if (rst) begin
         vertex_valid[lane] <= 1'b0;
       end else begin
-        vertex_valid[lane] <= tag_valid[4] && tag_final[4];
+        vertex_valid[lane] <= tag_valid[LAG-1] && tag_final[LAG-1];
       end
     end
 
