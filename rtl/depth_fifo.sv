@@ -13,20 +13,23 @@ module depth_fifo #(
 
   localparam int DEPTH = 1 << INDEX_BITS;
 
-  // the writer counts credits, so there is no full flag
+  // The writer counts credits, so there is no full flag. Every input beat is
+  // written to the entry at write_index, and the entries are read in order
+  // into the output register. A beat that finds the entries empty and the
+  // output register free is taken straight into the output register and its
+  // entry is passed over. out_ready then only enables the output register and
+  // the read side, and never the entries.
   logic [DEPTH-1:0][WIDTH-1:0] entry;
   logic [INDEX_BITS-1:0] write_index;
   logic [INDEX_BITS-1:0] read_index;
   logic [INDEX_BITS:0]   count;
   logic       stored;
   logic       out_free;
-  logic       write_entry;
-  logic       read_entry;
+  logic       advance;
 
   assign stored = count != '0;
   assign out_free = ~out_valid | out_ready;
-  assign write_entry = in_valid & (stored | ~out_free);
-  assign read_entry = out_free & stored;
+  assign advance = out_free & (stored | in_valid);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -39,30 +42,26 @@ module depth_fifo #(
       if (out_free) begin
         out_valid <= stored | in_valid;
       end
-      if (read_entry) begin
-        out_data <= entry[read_index];
-      end else if (out_free & in_valid) begin
-        out_data <= in_data;
-      end
-      if (write_entry) begin
-        write_index <= write_index + 1'b1;
-      end
-      if (read_entry) begin
+      if (advance) begin
+        out_data <= stored ? entry[read_index] : in_data;
         read_index <= read_index + 1'b1;
       end
-      count <= count + {{INDEX_BITS{1'b0}}, write_entry} - {{INDEX_BITS{1'b0}}, read_entry};
+      if (in_valid) begin
+        write_index <= write_index + 1'b1;
+      end
+      count <= count + {{INDEX_BITS{1'b0}}, in_valid} - {{INDEX_BITS{1'b0}}, advance};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (write_entry) begin
+    if (in_valid) begin
       entry[write_index] <= in_data;
     end
   end
 
   always_ff @(posedge clk) begin
     if (~rst) begin
-      assert (~write_entry | read_entry | ~count[INDEX_BITS]);
+      assert (~in_valid | advance | ~count[INDEX_BITS]);
     end
   end
 
