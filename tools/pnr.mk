@@ -10,6 +10,7 @@ FLOW_SCRIPTS  = flow/scripts
 PNR_IMAGE    ?= runs/kyllini_sde_placed.png
 export FLOW_SCRIPTS
 export PNR_TOOL_SETTINGS = tools/pnr_settings.tcl
+export PNR_ECO_REPAIR = tools/pnr_eco.tcl
 
 # laypnr reads OpenROAD's Tcl; its threads are pinned so that runs repeat
 PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
@@ -65,7 +66,7 @@ $(PNR_DIR)/5_3_leakage.odb: $(PNR_DIR)/5_2_detail_route.odb $(POST_PLACE_DEPS) $
 $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_leakage.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/fill.tcl
 	$(call PNR_RUN,$<,6_1_fill,fill.tcl)
 
-$(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/6_1_fill.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/eco.tcl
+$(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/6_1_fill.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/eco.tcl $(PNR_ECO_REPAIR)
 	$(call PNR_RUN,$<,6_2_eco,eco.tcl)
 
 # the last stage's database is the final one
