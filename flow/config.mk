@@ -128,6 +128,9 @@ export KLAYOUT_TECH       = $(PLATFORM_DIR)/KLayout/asap7.lyt
 export CELL_GDS           = $(foreach vt,$(ASAP7_USE_VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 export GDS_EMPTY_MACROS   = fakeram
 
-# eco on the routed layout, against extracted wires
-export ECO_SETUP_MARGIN   = 0
+# eco on the routed layout, against extracted wires. The guide start and tag inputs get their sign-off budget
+# back. Repair aims 30 ps past zero, since the flow's extraction and sign-off's differ by about 10 ps on the
+# crossbar paths and by an unmeasured amount on the others.
+export ECO_GUIDE_INPUT_DELAY = 460
+export ECO_SETUP_MARGIN   = 30
 export ECO_HOLD_MARGIN    = 3
