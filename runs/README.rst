@@ -5,7 +5,9 @@ One row per layout run that decided something, in order. WNS and TNS are setup a
 hold slack at the fast corner, overflow is global route tracks over the adjusted capacity after repair (each such edge still has free tracks), and DRC is the
 router's violation count after detailed routing. Rows marked "flow" come from the flow's own reports
 (``flow/scripts/timing_report.tcl``, one session per mode and corner on the extracted layout), rows marked "sign-off"
-from ``signoff run``. Figures that involve the SRAM macros rest on their typical-only views and are estimates.
+from ``signoff run``. The ``timing_*.txt`` files hold the first lines of the flow's final timing reports
+(``build/pnr/reports``) of the last layout, and ``route_summary.txt`` the routing, Vt, leakage and hold-buffer
+figures of its logs. Figures that involve the SRAM macros rest on their typical-only views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -110,3 +112,33 @@ from ``signoff run``. Figures that involve the SRAM macros rest on their typical
      - 0
      - 325.3 x 205.2 um
      - ``timing_blur_crossbar.rst``, ``signoff_kyllini_sde.txt``
+   * - lag-7 blur and new depth FIFO, one eco round, flow
+     - b02c518
+     - final
+     - -12.0 ps
+     -
+     -
+     -
+     - 0
+     - 328.1 x 205.2 um
+     - ``timing_routed_repair.rst``
+   * - routed repair in the eco, flow
+     - f2583f0
+     - final
+     - +29.0 ps
+     - 0
+     - +11.2 ps
+     - 41
+     - 0
+     - 328.1 x 205.2 um
+     - ``timing_routed_repair.rst``, ``route_summary.txt``
+   * - fourth and fifth whole sign-off (fifth: SIGNOFF PASS)
+     - f2583f0
+     - sign-off
+     - +30.6 ps
+     - 0
+     - +9.8 ps
+     - 41
+     - 0
+     - 328.1 x 205.2 um
+     - ``timing_routed_repair.rst``, ``signoff_kyllini_sde.txt``
