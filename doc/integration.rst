@@ -1,7 +1,7 @@
 Kyllini-SDE integration
 =======================
 
-``kyllini_sde`` is a flat hard macro on ASAP7 of 332.208 by 213.84 um, with its origin at the lower left corner and
+``kyllini_sde`` is a flat hard macro on ASAP7 of 335.016 by 213.84 um, with its origin at the lower left corner and
 ten SRAM macros inside. Its ports are specified in :doc:`interface`. The views that the chip needs are built by
 ``make views`` into ``build/views`` and are listed under `Hand-off views`_.
 

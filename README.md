@@ -8,55 +8,55 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 
 <img src="runs/kyllini_sde_layout.png" width="480" alt="Routed layout: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: not signed off.** The last whole sign-off run ended SIGNOFF FAIL with 27 checks passed and one failed: setup
-in `func` at the slow corner, by 3.4 ps on 4 endpoints. That miss stands in `signoff/pending`. Every other check that
-applies passed, in both modes and at every corner.
+**Status: signed off.** The whole sign-off run on the layout of commit f2583f0 ended SIGNOFF PASS, with 28 checks
+passed in `func` and `shift` at every corner, and the project's own checks pass on the same layout. The RTL is frozen at
+commit b02c518 (`doc/plan.rst`, RTL freeze): from then on an RTL change needs a reason from a report, a review finding
+or a failing test. `signoff/pending` holds no open item.
 
 ## Targets and results
 
-Figures are from commit 8d6690e (RTL, constraints and flow), laid out with `make synth pnr-final`, and from the
-whole sign-off run `signoff run signoff/kyllini_sde.toml --record` on that layout (runs/signoff.csv), except where the
-source column says otherwise. The checks `size`, `equiv` and `gatesim` were run again on the layout's own synthesized
-netlist, since the whole run had read a later netlist of a flow experiment (`runs/signoff_kyllini_sde.txt`).
+Figures are from commit f2583f0 (RTL, constraints and flow), laid out from an empty build folder with
+`make synth pnr-final`, from the whole sign-off run `signoff run signoff/kyllini_sde.toml --record` on that layout
+(runs/signoff.csv, `runs/signoff_kyllini_sde.txt`) and from `make checks` on its final database.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | -3.4 ps on 4 of 35,949 endpoints, TNS -8.0 ps (open) | sign-off `slack` |
-| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +3.6 ps (FF), +23.3 ps (SS) | sign-off `slack` |
-| Scan shift, 200 MHz | slack >= 0 | setup +577 ps, hold +3.6 ps | sign-off `slack` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +30.6 ps (`lum_tuser[3]` to `slice.stale_release`), TT +116 ps, FF +160 ps | sign-off `slack` |
+| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +9.8 ps (FF, SRAM write data), +26.7 ps (SS) | sign-off `slack` |
+| Scan shift, 200 MHz | slack >= 0 | setup +623 ps, hold +9.8 ps | sign-off `slack` |
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
 | Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
-| Standard cells | about 50,000 | 62,756 placed (16,885 scan flops, clock tree, 6,729 hold buffers), 50,410 synthesized | sign-off `placement`, `size` |
-| Outline | 1.6:1 at 52% starting utilization | 325.3 x 205.2 um core (1.585:1), 52.4% at the floorplan, 54.5% final | `flow/outline.tcl`, `make check-utilization`, sign-off `placement` |
-| Static IR drop per rail, TT | at most 3% | 1.75% (12.3 mV) | sign-off `ir` (estimate) |
-| SLVT share by cell count | at most 35% | 4.9% (3,045 cells) | `make check-vt` on the final DEF |
-| RVT share by cell count | at least 30% | 92.0% (57,745 cells) | `make check-vt` on the final DEF |
-| TT leakage before and after recovery | reported | cells 0.1075 mW before, 0.0465 mW after; with the macros 1.3965 and 1.3355 mW | flow leakage stage (estimate) |
-| Reserved M7 tracks | one third, no block shape | 31 bands over 32.9% of the core width, 0 of 50,745 M7 shapes on them, abstract open | `make check-m7-bands` |
-| Scan | full scan, 16 chains | 16,881 scan flops on 16 chains (92 to 1,120 long), every chain shifts | `make check-scan` |
+| Standard cells | about 50,000 | 51,272 synthesized; 64,131 placed (17,859 scan flops, clock tree, 7,294 hold buffers) | sign-off `size`, `placement` |
+| Outline | 1.6:1 at 52% starting utilization | 328.104 x 205.2 um core (1.599:1), die 335.016 x 213.84 um (71,640 um2); 52.4% at the floorplan, 54.5% final | `flow/outline.tcl`, `make check-utilization`, sign-off `placement` |
+| Static IR drop per rail, TT | at most 3% | VDD 1.75% (12.2 mV), VSS 1.54% (10.8 mV) | sign-off `ir` (estimate) |
+| SLVT share by cell count | at most 35% | 3.4% (2,157 cells) | `make check-vt` on the final DEF |
+| RVT share by cell count | at least 30% | 93.2% (59,794 cells) | `make check-vt` on the final DEF |
+| TT leakage before and after recovery | reported | cells 0.0839 mW before, 0.0406 mW after (0.0425 mW after the eco); with the macros 1.3729, 1.3296 and 1.3315 mW | flow leakage stage, `make check-leakage` (estimate) |
+| Clock skew and insertion delay | skew at the port registers within 5% of the period | 4.1 ps from the mean (clk and pclk, own script); sign-off port skew 10.3 ps (limit 42.1), register skew 29.7 ps, insertion 236 ps at SS | `make check-port-skew`, sign-off `clocks` |
+| Reserved M7 tracks | one third, no block shape | 31 bands over 32.7% of the core width, 0 of 53,459 M7 shapes on them, abstract open | `make check-m7-bands` |
+| Scan | full scan, 16 chains | 17,859 scan flops on 16 chains (92 to 1,185 long), every chain shifts | `make check-scan` |
 | Reset | no control output unknown after reset | 7 of 7 known from the first reset cycle, RTL and netlist | `make check-reset` |
-| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 99.0% of lines, 98.7% of branches; mutants 100% and 90% caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
-| Routing | M1 to M7, no violation | 0 router violations, no open or short; 815 mm of wire | sign-off `routing` |
-| DRC and LVS | no class beyond a stock block's | DRC pass (148,725 markers in 18 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
-| Power at the workload | reported | 84.2 mW (SRAM macros 51.6, clock 6.4, leakage 1.3) | sign-off `power` (estimate) |
+| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 99.0% of lines, 98.7% of branches; mutants 100% (30 of 30) and 90% (18 of 20 control) caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Routing | M1 to M7, no violation | 0 router violations, no open or short; 829 mm of wire | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | DRC pass (153,383 markers in 15 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
+| Power at the workload | reported | 85.8 mW (SRAM macros 51.7, clock 6.7, leakage 1.3) | sign-off `power` (estimate) |
 
 ## Open items
 
-- Setup at SS in `func` misses by 3.4 ps on 4 endpoints (TNS -8.0 ps), all blur result registers fed over the
-  crossbar from the pin-channel read registers. The flow's own report of the same layout reads -13.4 ps. The
-  guide-port paths that failed the first whole run were removed by registering the table release
-  (`runs/timing_guide_port.rst`), and a repair margin took the crossbar paths from -13.2 to -3.4 ps at sign-off
-  (`runs/timing_blur_crossbar.rst`). A second ECO round on the sign-off run's own parasitics resized 8 cells and moved
-  nothing. The next step is a pipeline stage before the blur add, which takes the read-to-write lag from 5 to 7.
-- RTL freeze is not declared, since that step changes the RTL.
+- Two control mutants survive the bench: `slice.head_record` stuck at 1 (`rtl/slice.sv`, line 142) and the condition
+  that marks a tile buffer full after splat stuck at 0 (`rtl/tile_control.sv`, line 146). The mutation check passes
+  at 90% of control mutants, but no bench run yet shows either change at the ports.
 - A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
   waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
   in `doc/interface.rst`.
-- The locked limits give `cells = 100000`, while the requirements plan about 50,000 cells. The design holds about
-  50,400 synthesized cells, so the size check passes either way.
+- The locked limits give `cells = 100000`, while the requirements plan about 50,000 cells. The design holds 51,272
+  synthesized cells, so the size check passes either way.
 - The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
-  LVS take them as black boxes under their LEF.
+  LVS take them as black boxes under their LEF. The sign-off DRC deck ran on 150 of the die's 748 windows.
+- The eco's 30 ps setup aim rests on the difference between the flow's extraction and sign-off's measured on the
+  crossbar paths. The worst paths now end in the slice, where that difference was not measured
+  (`runs/timing_routed_repair.rst`).
 
 ## Building and testing
 
