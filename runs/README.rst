@@ -142,3 +142,5 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 328.1 x 205.2 um
      - ``timing_routed_repair.rst``, ``signoff_kyllini_sde.txt``
+
+The two control mutants that survive the bench are described in ``mutants_survivors.rst``.

@@ -46,7 +46,9 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 
 - Two control mutants survive the bench: `slice.head_record` stuck at 1 (`rtl/slice.sv`, line 142) and the condition
   that marks a tile buffer full after splat stuck at 0 (`rtl/tile_control.sv`, line 146). The mutation check passes
-  at 90% of control mutants, but no bench run yet shows either change at the ports.
+  at 90% of control mutants. Side-by-side simulation found no difference at the ports for either, and a property
+  check of the tile control proved the second one equivalent under two assumptions about its neighbours; the first
+  has no proof (`runs/mutants_survivors.rst`).
 - A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
   waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
   in `doc/interface.rst`.
