@@ -87,8 +87,11 @@ The eco stage's DRC report is empty and the wiring check finds no fault. The fou
 ``signoff/pending`` still held the setup row, which nothing failed under any more. The row was removed and the
 fifth run (``signoff_kyllini_sde.txt``) read the same layout again.
 
-Not checked
------------
+Extraction difference
+---------------------
 
-The eco's aim of 30 ps rests on the crossbar paths' difference between the two extractions. The worst paths now end
-in the slice, and that difference was not measured on them.
+The eco's aim of 30 ps was set from the crossbar paths, on which sign-off read about 10 ps better than the flow's
+extraction. On the kept layout the worst paths end in the slice, and the two agree more closely there: the flow reads
++29.7 ps at ``slice.stale_release`` and +29.0 ps at ``slice.lum_tready``, and sign-off reads +30.6 ps at
+``slice.stale_release`` (from ``lum_tuser[3]``) as its worst endpoint. The startpoints of the flow's and sign-off's
+worst paths to that register were not compared one by one.

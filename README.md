@@ -56,9 +56,6 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
   synthesized cells, so the size check passes either way.
 - The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
   LVS take them as black boxes under their LEF. The sign-off DRC deck ran on 150 of the die's 748 windows.
-- The eco's 30 ps setup aim rests on the difference between the flow's extraction and sign-off's measured on the
-  crossbar paths. The worst paths now end in the slice, where that difference was not measured
-  (`runs/timing_routed_repair.rst`).
 
 ## Building and testing
 
