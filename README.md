@@ -18,6 +18,8 @@ or a failing test. `signoff/pending` holds no open item.
 Figures are from commit f2583f0 (RTL, constraints and flow), laid out from an empty build folder with
 `make synth pnr-final`, from the whole sign-off run `signoff run signoff/kyllini_sde.toml --record` on that layout
 (runs/signoff.csv, `runs/signoff_kyllini_sde.txt`) and from `make checks` on its final database.
+`make signoff` on a clean clone of commit b476a02 rebuilt the same layout and gave SIGNOFF PASS with every recorded
+figure equal to runs/signoff.csv, and the project's own checks passed again.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
 | Target | Required | Result | Source |
