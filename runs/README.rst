@@ -132,7 +132,7 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 328.1 x 205.2 um
      - ``timing_routed_repair.rst``, ``route_summary.txt``
-   * - fourth and fifth whole sign-off (fifth: SIGNOFF PASS)
+   * - fourth to sixth whole sign-off (fifth and sixth: SIGNOFF PASS)
      - f2583f0
      - sign-off
      - +30.6 ps
@@ -143,4 +143,5 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 328.1 x 205.2 um
      - ``timing_routed_repair.rst``, ``signoff_kyllini_sde.txt``
 
-The two control mutants that survive the bench are described in ``mutants_survivors.rst``.
+The two control mutants that survive the bench are described in ``mutants_survivors.rst``, and the skid entry of
+slice stage 1, whose two branches no bench run takes, in ``coverage_slice_skid.rst``.

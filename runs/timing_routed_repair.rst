@@ -85,7 +85,7 @@ The flow's final report of the kept layout (``timing_func_slow.txt``)::
 
 The eco stage's DRC report is empty and the wiring check finds no fault. The fourth whole run failed only because
 ``signoff/pending`` still held the setup row, which nothing failed under any more. The row was removed and the
-fifth run (``signoff_kyllini_sde.txt``) read the same layout again.
+fifth and sixth runs (``signoff_kyllini_sde.txt``) read the same layout again and passed.
 
 Extraction difference
 ---------------------

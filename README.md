@@ -17,7 +17,9 @@ or a failing test. `signoff/pending` holds no open item.
 
 Figures are from commit f2583f0 (RTL, constraints and flow), laid out from an empty build folder with
 `make synth pnr-final`, from the whole sign-off run `signoff run signoff/kyllini_sde.toml --record` on that layout
-(runs/signoff.csv, `runs/signoff_kyllini_sde.txt`) and from `make checks` on its final database.
+(runs/signoff.csv, `runs/signoff_kyllini_sde.txt`) and from `make checks` on its final database. The bench and
+coverage figures are from the sixth whole run, at commit 9bdb245, which added bench stimulus and read the same layout
+with the same verdict and figures.
 `make signoff` on a clean clone of commit b476a02 rebuilt the same layout and gave SIGNOFF PASS with every recorded
 figure equal to runs/signoff.csv, and the project's own checks passed again.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
@@ -39,7 +41,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 | Reserved M7 tracks | one third, no block shape | 31 bands over 32.7% of the core width, 0 of 53,459 M7 shapes on them, abstract open | `make check-m7-bands` |
 | Scan | full scan, 16 chains | 17,859 scan flops on 16 chains (92 to 1,185 long), every chain shifts | `make check-scan` |
 | Reset | no control output unknown after reset | 7 of 7 known from the first reset cycle, RTL and netlist | `make check-reset` |
-| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 99.0% of lines, 98.7% of branches; mutants 100% (30 of 30) and 90% (18 of 20 control) caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
+| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 99.6% of lines, 99.4% of branches (the two untaken branches can't be reached); mutants 100% (30 of 30) and 90% (18 of 20 control) caught | sign-off `bench`, `gatesim`, `coverage`, `mutants` |
 | Routing | M1 to M7, no violation | 0 router violations, no open or short; 829 mm of wire | sign-off `routing` |
 | DRC and LVS | no class beyond a stock block's | DRC pass (153,383 markers in 15 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
 | Power at the workload | reported | 85.8 mW (SRAM macros 51.7, clock 6.7, leakage 1.3) | sign-off `power` (estimate) |
@@ -51,6 +53,9 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
   at 90% of control mutants. Side-by-side simulation found no difference at the ports for either, and a property
   check of the tile control proved the second one equivalent under two assumptions about its neighbours; the first
   has no proof (`runs/mutants_survivors.rst`).
+- The skid entry in front of slice stage 1 can never load (`rtl/slice.sv`, lines 221 and 229, the two branches that
+  the bench leaves untaken). A property check of the slice proved it, so its registers serve no function. They stay
+  in the frozen RTL (`runs/coverage_slice_skid.rst`).
 - A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
   waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
   in `doc/interface.rst`.
