@@ -180,13 +180,10 @@ module slice (
   assign head_record_next = head_record & ((record_full & ~consume) | capture_high) & ~flush;
   assign port_waits = beat_keep & beat_start & (port_pending | (port_match & ~head_record_next));
 
-  // stage 1 and its skid entry
+  // stage 1
   logic        stage1_valid;
   guide_beat_t stage1;
   logic        stage1_waited;
-  logic        skid_valid;
-  logic        skid_valid_next;
-  guide_beat_t skid;
   logic        stage1_free;
   logic        advance;
   guide_beat_t entering;
@@ -194,7 +191,6 @@ module slice (
   logic        stage1_pending;
 
   assign stage1_free = ~stage1_valid | advance;
-  assign skid_valid_next = ~stage1_free & (skid_valid | beat_keep);
 
   always_comb begin
     entering = incoming;
@@ -206,28 +202,21 @@ module slice (
     if (rst) begin
       stage1_valid <= 1'b0;
       stage1_waited <= 1'b0;
-      skid_valid <= 1'b0;
     end else begin
-      skid_valid <= skid_valid_next;
       stage1_waited <= stage1_valid & ~advance;
       if (stage1_free) begin
-        stage1_valid <= skid_valid | beat_keep;
+        stage1_valid <= beat_keep;
       end
     end
   end
 
   // a held start beat keeps the outcome of its tag compare
   always_ff @(posedge clk) begin
-    if (stage1_free & skid_valid) begin
-      stage1 <= skid;
-    end else if (stage1_free) begin
+    if (stage1_free) begin
       stage1 <= entering;
     end else begin
       stage1.slices <= stage1_slices;
       stage1.pending <= stage1_pending;
-    end
-    if (~stage1_free & beat_keep) begin
-      skid <= entering;
     end
   end
 
@@ -611,7 +600,7 @@ module slice (
   assign presented = ~port_open_next & lum_tvalid & ~accept;
   assign take_presented = presented & (~lum_tuser[0] | start_taken[lum_tuser[4:1]]);
   assign hold_next = port_waits | (stage1_valid & stage1.start & ~advance);
-  assign port_free = ~skid_valid_next & ~hold_next & (flight_next < CREDITS);
+  assign port_free = ~hold_next & (flight_next < CREDITS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -651,6 +640,7 @@ module slice (
       assert (~(bin_direct & advance & stage1.first));
       assert (~(port_release & (stage1_ahead | end_release)));
       assert (~(beat_keep & beat_start & stage1_valid & stage1.pending));
+      assert (~(beat_keep & ~stage1_free));
       assert (~(table_ce & ~table_ready));
       assert (~(beat_keep & ~pop & (flight == CREDITS)));
       assert (~(beat_keep & beat_start & ~port_open & (port_pending | port_waits)));
