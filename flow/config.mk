@@ -28,8 +28,9 @@ export TYPICAL_LIB_FILES  = $(foreach vt,$(ASAP7_USE_VT),$(wildcard $(NLDM_DIR)/
 # floorplan: outline
 export CORE_UTILIZATION   = 52
 export CORE_ASPECT_RATIO  = 1.6
+# margins in the core's ratio, so that the die, which is the abstract's outline, is 1.6 to 1 as well
 export CORE_MARGIN_X      = 3.456
-export CORE_MARGIN_Y      = 4.32
+export CORE_MARGIN_Y      = 2.16
 export OUTLINE_TCL        ?= flow/outline.tcl
 
 # floorplan: regions from west to east; the logic width left over by the macro

@@ -273,10 +273,15 @@ def check_floorplan(design, settings, failures):
     target = float(settings["CORE_UTILIZATION"])
     failures.check(abs(utilization - target) <= 2.0,
                    f"utilization at the floorplan is {utilization:.1f}%, not within 2 points of {target:.0f}%")
-    ratio = width / height
     target_ratio = float(settings["CORE_ASPECT_RATIO"])
-    failures.check(abs(ratio / target_ratio - 1) <= 0.03,
-                   f"core is {width:.1f} x {height:.1f} um, ratio {ratio:.3f}, not within 3% of {target_ratio}")
+    die = design.die
+    die_width, die_height = die[2] - die[0], die[3] - die[1]
+
+    # the die is the macro's outline in its abstract, so it must keep the ratio as well as the core
+    for name, (w, h) in (("core", (width, height)), ("die", (die_width, die_height))):
+        ratio = w / h
+        failures.check(abs(ratio / target_ratio - 1) <= 0.01,
+                       f"{name} is {w:.3f} x {h:.3f} um, ratio {ratio:.3f}, not within 1% of {target_ratio}")
     return utilization
 
 
@@ -532,6 +537,8 @@ def main():
 
     for failure in failures:
         print("FAIL", failure)
+    die = design.die
+    print(f"die {die[2] - die[0]:.3f} x {die[3] - die[1]:.3f} um, ratio {(die[2] - die[0]) / (die[3] - die[1]):.3f}")
     print(f"utilization {utilization:.1f}%, M7 bands {100 * (share or 0):.1f}% of the core width, "
           f"{chained} of {flops} scan flops on chains, {len(design.m7_shapes)} M7 shapes")
     if failures:

@@ -84,3 +84,8 @@ max = 16448
 [[goal]]
 figure = "bench_slice_latency"
 max = 7
+
+# outline of the frozen RTL: the core at 52% starting utilization, 1.6 to 1, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 71640
