@@ -46,13 +46,20 @@ placed-check: pnr-place
 
 ci: model-test bench synth eqcheck pnr-place pnr-gate early placed-check
 
-# every result from a clean checkout: layout to GDS, the sign-off command, then the project's own checks
+# every result from a clean checkout: layout to GDS, the sign-off command, then the project's own checks.
+# The own checks run after a failing verdict too, so that one run lists every miss; the target fails
+# unless the verdict is SIGNOFF PASS and every own check passed.
+SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
+
 signoff: vectors
 	$(MAKE) synth
 	$(MAKE) pnr-final pnr-timing pnr-layout-image
-	signoff run $(CONFIG) -j 8 || true
-	$(MAKE) -k checks SCAN_DB=$(PNR_DIR)/final.odb
-	@grep -h "^SIGNOFF" build/signoff/kyllini_sde/report.txt 2>/dev/null || true
+	rm -f $(SIGNOFF_REPORT)
+	signoff run $(CONFIG) -j 8; status=$$?; \
+	$(MAKE) -k checks SCAN_DB=$(PNR_DIR)/final.odb; checks=$$?; \
+	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_REPORT)); \
+	echo "make signoff: verdict $${verdict:-missing in $(SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # hand-off views, and the reserved M7 bands open in their abstract
 views: pnr-views
