@@ -356,7 +356,7 @@ Floorplan
 ---------
 
 Data flows west to east through five vertical regions. The widths below are those of the current outline
-(328.1 by 205.2 um), which the floorplan script derives from the netlist.
+(327.9 by 205.2 um), which the floorplan script derives from the netlist.
 
 .. list-table::
    :header-rows: 1
@@ -365,19 +365,19 @@ Data flows west to east through five vertical regions. The widths below are thos
      - Width
      - Contents
    * - West
-     - 46.3 um
+     - 46.2 um
      - pixel input, cost and splat accumulate; pixel pins on the west edge
    * - West bank column
      - 96.5 um
      - banks 0 and 2 of both buffers around a pin channel of 30 um
    * - Engine column
-     - 30.9 um
+     - 30.8 um
      - splat merge, the blur lanes and decide
    * - East bank column
      - 96.5 um
      - banks 1 and 3 of both buffers around a pin channel of 30 um
    * - East
-     - 57.9 um
+     - 57.8 um
      - an 8 um channel, the two result tables (16.72 um) and slice; depth pins on the east edge
 
 Each bank column holds four 256x256 banks, two stacked on each side of a vertical pin channel. Buffer 0's banks face
@@ -405,9 +405,11 @@ The outline is a rectangle of 1.6 to 1, wider than tall, at 52% starting utiliza
 (25,153 + A) / 0.52, its height sqrt(area / 1.6) and its width 1.6 times that. The floorplan script computes the figure
 from the netlist. It rounds the height to a multiple of 2.16 um (8 rows), so that the SRAMs flush north land on rows
 and tracks, and takes the width as the area over that height, rounded to the placement grid. The netlist of the frozen
-RTL has A = 9,851 um2 with scan flops counted (51,272 cells), which gives a core area of 67,315 um2 and a height of
-205.1 um, rounded to 205.2 um. The core is then 328.104 by 205.2 um (67,327 um2, 1.599 to 1), and with margins of
-3.456 um at the sides and 4.32 um at top and bottom the die is 335.016 by 213.84 um (71,640 um2).
+RTL (commit 2efbac3) has A = 9,841 um2 with scan flops counted (51,092 cells), which gives a core area of 67,296 um2
+and a height of 205.1 um, rounded to 205.2 um. The core is then 327.888 by 205.2 um (67,283 um2, 1.598 to 1). The
+margins are 3.456 um at the sides and 2.16 um at top and bottom, in the core's ratio, so that the die, which is the
+macro's outline in its LEF, keeps the ratio too: 334.8 by 209.52 um (70,147 um2, 1.598 to 1). The floorplan check
+holds core and die to 1.6 to 1 within 1%.
 
 Layers and power
 ----------------
@@ -460,6 +462,8 @@ the sign-off modes then hold it by case analysis. The Vt mix holds SLVT to at mo
 RTL freeze
 ----------
 
-The RTL is frozen at commit b02c518, the last change that a sign-off run asked for. From then on an RTL change needs
-a reason from a report, a review finding or a failing test, and its commit names that reason. The outline above is
-derived from the netlist of the frozen RTL.
+The RTL is frozen at commit 2efbac3. It removed the skid entry in front of slice stage 1, which the coverage report
+of the sixth whole sign-off run showed untaken and a property check of the slice proved unable to load (run record
+"Slice stage-1 skid entry"). The previous freeze was at commit b02c518. From then on an RTL change needs a reason from
+a report, a review finding or a failing test, and its commit names that reason. The outline above is derived from the
+netlist of the frozen RTL.
