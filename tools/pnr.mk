@@ -99,17 +99,20 @@ $(PNR_DIR)/reports/%.rpt: $(PNR_DIR)/final.spef $(STAGE_DEPS) $(FLOW_SCRIPTS)/ti
 # hand-off views of the final layout
 VIEWS_DIR    ?= build/views
 VIEW_CORNERS  = ss tt ff
+VIEW_MODES    = func shift
 VIEW_LIB_FILES_ss = $(SLOW_LIB_FILES)
 VIEW_LIB_FILES_tt = $(TYPICAL_LIB_FILES)
 VIEW_LIB_FILES_ff = $(FAST_LIB_FILES)
-VIEW_FILES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .spef .func.sdc .shift.sdc) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+ARRIVALS_DIR  = $(PNR_DIR)/arrivals
+PYTHON       ?= python3
+
+# The platform's extraction rules hold one RC model, and the corners differ in their cells only, so one SPEF
+# serves SS, TT and FF. extract.tcl stops on rules of more than one model.
+VIEW_FILES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .spef) \
+	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib \
+	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(mode).sdc))
 
 $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .spef): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(PNR_DIR)/final.%
-	mkdir -p $(VIEWS_DIR)
-	cp $< $@
-
-$(VIEWS_DIR)/$(DESIGN_NAME).%.sdc: constraints/$(DESIGN_NAME).%.sdc
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -118,19 +121,42 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_netlist.log $(FLOW_SCRIPTS)/netlist.tcl
 
+# clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's own SDC
+view_corner = $(basename $(1))
+view_mode = $(patsubst .%,%,$(suffix $(1)))
+
+$(ARRIVALS_DIR)/%.tsv: $(PNR_DIR)/final.spef $(FLOW_SCRIPTS)/clock_arrivals.tcl \
+		$(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
+	mkdir -p $(ARRIVALS_DIR) $(PNR_DIR)/logs
+	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< SOURCE_SDC=constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
+	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
+	VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(call view_corner,$*))" ARRIVALS_FILE=$@ \
+	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit -log $(PNR_DIR)/logs/arrivals_$*.log \
+	$(FLOW_SCRIPTS)/clock_arrivals.tcl
+
+# plain SDC of each mode and corner, the port budgets counted from the measured arrival
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py
+	mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/plain_sdc.py --sdc constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc --arrivals $< \
+	--mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@
+
 # write_timing_model counts an input's driving cell into every arc, so the
 # Liberty views are written from a copy of the func SDC without it
-$(PNR_DIR)/$(DESIGN_NAME).view.sdc: constraints/$(DESIGN_NAME).func.sdc
-	mkdir -p $(PNR_DIR)
+$(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_%.func.sdc
+	mkdir -p $(PNR_DIR)/views
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -n set_driving_cell $@; then echo "FAIL views: set_driving_cell left in $@"; rm $@; exit 1; fi
 
 # one session a corner
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/final.spef $(PNR_DIR)/$(DESIGN_NAME).view.sdc $(FLOW_SCRIPTS)/timing_view.tcl
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/final.spef $(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc \
+		$(FLOW_SCRIPTS)/timing_view.tcl
 	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
 	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW_SDC=$(word 2,$^) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" \
 	VIEW_LIBRARY=$(DESIGN_NAME)_$* VIEW_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_$*.log $(FLOW_SCRIPTS)/timing_view.tcl
+
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/$(DESIGN_NAME)_$(corner).view.sdc \
+	$(foreach mode,$(VIEW_MODES),$(ARRIVALS_DIR)/$(corner).$(mode).tsv))
 
 pnr-floorplan: $(PNR_DIR)/2_4_scan_swap.odb
 pnr-place: $(PNR_DIR)/3_3_detail_place.odb
