@@ -121,18 +121,21 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_netlist.log $(FLOW_SCRIPTS)/netlist.tcl
 
-# clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's own SDC
+# Clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's own SDC.
+# It is measured by OpenSTA, the timer of sign-off, on the netlist and SPEF views: laypnr's timer picks other
+# reference registers, up to 3.7 ps apart in shift.
+STA ?= sta
 view_corner = $(basename $(1))
 view_mode = $(patsubst .%,%,$(suffix $(1)))
 
-$(ARRIVALS_DIR)/%.tsv: $(PNR_DIR)/final.spef $(FLOW_SCRIPTS)/clock_arrivals.tcl \
+$(ARRIVALS_DIR)/%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(FLOW_SCRIPTS)/clock_arrivals.tcl \
 		$(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
 	mkdir -p $(ARRIVALS_DIR) $(PNR_DIR)/logs
-	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< SOURCE_SDC=constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
+	VIEW_NETLIST=$< SPEF_FILE=$(word 2,$^) SOURCE_SDC=constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
 	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(call view_corner,$*))" ARRIVALS_FILE=$@ \
-	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit -log $(PNR_DIR)/logs/arrivals_$*.log \
-	$(FLOW_SCRIPTS)/clock_arrivals.tcl
+	$(STA) -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_SCRIPTS)/clock_arrivals.tcl \
+	> $(PNR_DIR)/logs/arrivals_$*.log 2>&1 || { echo "FAIL views: clock arrivals $*, see $(PNR_DIR)/logs/arrivals_$*.log"; exit 1; }
 
 # plain SDC of each mode and corner, the port budgets counted from the measured arrival
 $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py
