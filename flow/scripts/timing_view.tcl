@@ -7,8 +7,7 @@ foreach lib $::env(VIEW_LIB_FILES) {
 read_db $::env(IN_DB)
 read_spef $::env(SPEF_FILE)
 
-# the view's SDC has no set_driving_cell, which the model would count into every arc
-set clock_tree_built 1
+# the corner's plain func SDC without set_driving_cell, which the model would count into every arc
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
