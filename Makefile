@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
 
-.PHONY: help vectors model-test bench lint ci early placed-check signoff views clean
+.PHONY: help vectors model-test bench lint ci early placed-check signoff views views-check views-doc clean
 
 help:
 	@echo "make vectors      reference-model vectors for the testbench"
@@ -21,6 +21,8 @@ help:
 	@echo "make ci           what CI runs"
 	@echo "make signoff      every level from RTL to GDS, then the sign-off command"
 	@echo "make views        hand-off views of the final layout to build/views"
+	@echo "make views-check  every view read back in fresh sessions and compared with the flow's reports"
+	@echo "make views-doc    tables of doc/views from the views and their readback"
 
 # test vectors
 $(VECTORS)/.done: model/*.py tests/cases/*.json
@@ -57,6 +59,24 @@ signoff: vectors
 # hand-off views, and the reserved M7 bands open in their abstract
 views: pnr-views
 	$(MAKE) check-m7-bands BANDS_LEF=$(VIEWS_DIR)/kyllini_sde.lef
+
+# LEF and GDS in KLayout, netlist, SPEF, Liberty and SDC in OpenSTA, one session a corner and mode
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+
+views-check: pnr-views pnr-timing
+	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
+		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --constraints constraints \
+		--modes $(VIEW_MODES) $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
+		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS)
+	$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS)
+
+# the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing
+VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.def --top $(DESIGN_NAME) \
+	--results $(VIEWS_CHECK_DIR)/results.json --out doc/views
+
+views-doc:
+	$(PYTHON) scripts/views_doc.py $(VIEWS_DOC_ARGS)
 
 clean:
 	rm -rf build/*
