@@ -91,8 +91,9 @@ more than one model.
 The Liberty views' clock-to-output and clock tree arcs are the block's delays without the SDC's derates. Without
 derates in the chip's session the view's output slack came out 20 to 24 ps higher than the netlist's at SS, for
 setup and hold alike. With the chip's 5% applied to the view, as ``doc/integration.rst`` asks, outputs agree within
-0.7 ps. Input setup and hold arcs are pessimistic by up to 15 ps on a few pins; the worst of each port group is within
-3.1 ps, except the guide inputs' hold at SS (48.1 ps against 41.4 ps). ``rst_n`` and ``presetn`` have no arcs in the
+0.8 ps. Input setup and hold arcs are pessimistic by up to 15 ps on a few pins. The worst of each port group is
+within 1 ps, except the pixel inputs' setup and hold (up to 1.0 ps), the guide inputs' hold (6.7 ps at SS, 2.2 ps at
+TT) and the APB inputs' setup (up to 11.6 ps, at 4.4 ns of slack). ``rst_n`` and ``presetn`` have no arcs in the
 view, because the model leaves out their ``set_max_delay`` bounds (``-to`` and ``-through`` exceptions are dropped).
 
 In ``shift`` the flow's timer and OpenSTA differ: OpenSTA finds the longest ``clk`` insertion 7.8 ps shorter at SS
