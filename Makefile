@@ -9,7 +9,7 @@ include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
 
-.PHONY: help vectors model-test bench lint ci early placed-check signoff views views-check views-doc clean
+.PHONY: cell-kinds help vectors model-test bench lint ci early placed-check signoff views views-check views-doc clean
 
 help:
 	@echo "make vectors      reference-model vectors for the testbench"
@@ -23,6 +23,7 @@ help:
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with the flow's reports"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
+	@echo "make cell-kinds   placed cells of the final layout by kind"
 
 # test vectors
 $(VECTORS)/.done: model/*.py tests/cases/*.json
@@ -84,6 +85,10 @@ VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.de
 
 views-doc:
 	$(PYTHON) scripts/views_doc.py $(VIEWS_DOC_ARGS)
+
+# placed cells by kind: synthesized logic, scan flops, clock tree, hold and repair buffers
+cell-kinds:
+	$(PYTHON) scripts/cell_kinds.py --def $(PNR_DIR)/final.def --netlist $(NETLIST)
 
 clean:
 	rm -rf build/*
