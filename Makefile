@@ -8,6 +8,8 @@ PYTHON ?= python3
 include tools/tools.mk
 include tools/pnr.mk
 include tools/checks.mk
+include formal/proofs.mk
+include tools/lockstep.mk
 
 .PHONY: help vectors model-test bench lint ci early placed-check signoff views clean
 
@@ -18,6 +20,7 @@ help:
 	@echo "make synth        synthesis to build/synth"
 	@echo "make eqcheck      equivalence of the synthesized netlist with the RTL"
 	@echo "make pnr-place    floorplan, power grid, scan and placement to build/pnr"
+	@echo "make proofs       property checks and side-by-side mutant benches (not in CI)"
 	@echo "make ci           what CI runs"
 	@echo "make signoff      every level from RTL to GDS, then the sign-off command"
 	@echo "make views        hand-off views of the final layout to build/views"

@@ -1,0 +1,1 @@
+s/assert (\$onehot0(\(.*\)))$/assert ($countones(\1) <= 1)/

@@ -1,0 +1,1 @@
+s/(port_pending | (port_match & ~head_record_next));/port_pending;/

@@ -1,0 +1,1 @@
+s/assign head_record = fetch_cell == 11'd1;/assign head_record = fetch_cell == 11'd0;/

@@ -1,0 +1,1 @@
+s/splat_done <= done_total != 3'd0;/splat_done <= done_total == 3'd0;/

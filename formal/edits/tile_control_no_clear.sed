@@ -1,0 +1,1 @@
+s/assign splat_buffer_free = !clearing && /assign splat_buffer_free = /
