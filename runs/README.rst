@@ -143,5 +143,6 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 328.1 x 205.2 um
      - ``timing_routed_repair.rst``, ``signoff_kyllini_sde.txt``
 
-The two control mutants that survive the bench are described in ``mutants_survivors.rst``, and the skid entry of
-slice stage 1, whose two branches no bench run takes, in ``coverage_slice_skid.rst``.
+The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
+``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit
+2efbac3, in ``coverage_slice_skid.rst``.

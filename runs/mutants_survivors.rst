@@ -1,51 +1,127 @@
 Surviving control mutants
 =========================
 
-The mutation check of the fifth whole sign-off run caught 30 of 30 mutants and 18 of 20 control mutants, one more
-being proved equivalent by the check itself. Two control mutants survived::
+The mutation check was run on the RTL of commit 2efbac3, which removed the stage-1 skid entry of slice, with main
+merged up to commit 014d8ce::
+
+    signoff run signoff/kyllini_sde.toml --only lock,design,bench,coverage,mutants -j 4
+
+All five checks passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+   * - Lines
+     - 100 % (910 of 910)
+   * - Branches
+     - 100 % (314 of 314)
+   * - Mutants
+     - 100 % (30 of 30 caught)
+   * - Control mutants
+     - 90 % (18 of 20 caught, and mutant 97, a constant in a synchronizer, proved equivalent by the check)
+
+Two control mutants survive::
 
     survivor 90 (control): rtl/slice.sv:142: slice.head_record stuck at 1
-    survivor 96 (control): rtl/tile_control.sv:146: 'splat_done && merge_pointer == 1'(i)' stuck at 0 as the
+    survivor 95 (control): rtl/tile_control.sv:146: 'splat_done && merge_pointer == 1'(i)' stuck at 0 as the
         condition of 'buffer_state[i] <= BUFFER_FULL;', in the logic of tile_control.buffer_state
 
-Both were then simulated against the unchanged design to find a stimulus that shows them at the ports. None was
-found, and both look equivalent. The probes, the side-by-side benches and the property harness stayed in the
-scratch build folder and are not part of the repository.
+Mutant 95 was numbered 96 before the skid entry was removed. The check's own equivalence proof of mutant 95 reached
+its bound of 8 time frames without a result.
 
-Mutant 96
+Both mutants are equivalent to the design. The property checks of ``make proofs`` (``formal/README.rst``) prove that
+neither can change an output under the assumptions given below, so no bench case can catch them. They stay
+survivors in the mutation check, which counts only what the bench catches and what the check proves itself.
+
+Mutant 95
 ---------
 
-In the mutated netlist the write of ``BUFFER_FULL`` stands, and only its priority over the write of ``BUFFER_BLUR``
-changes for buffer 1. The two designs differ only in a cycle in which buffer 1 ends its splat and is admitted to
-blur at once. Admission needs ``BUFFER_FULL``, which only the buffer's own end of splat sets, so admission comes one
-cycle after it at the earliest.
+In the mutated netlist the write of ``BUFFER_FULL`` to buffer 1 stands, and the later write of ``BUFFER_BLUR`` no
+longer has the end of splat in its enable. The two designs therefore differ only in a cycle in which buffer 1 ends
+its splat and is admitted to blur.
 
-- A probe in the 11 bench runs saw every end of splat with its buffer in ``BUFFER_SPLAT`` and never with an
-  admission of the same buffer.
-- 24 random runs (15.5 million cycles) drove the RTL and the mutated netlist with the same inputs and compared every
-  output each cycle: no difference.
-- A property check of ``tile_control`` alone proved, for every reachable state, that a buffer ending its splat is in
-  ``BUFFER_SPLAT`` and is not being admitted. It assumed that headers are taken only on a free buffer and that each
-  started tile ends its splat exactly once, in order. These two assumptions were read from ``pixel_input`` and
-  ``splat_merge`` and seen in simulation, not proved.
+Task ``splat_prove`` proves this cycle unreachable. It reads ``pixel_input``, ``cost``, ``splat_accumulate``,
+``splat_merge``, ``blur`` and ``tile_control`` wired as in the top level, and proves by k-induction at depth 6, with
+17 invariants:
+
+- ``header_free``: a tile starts only on a free buffer and after the buffer clear.
+- ``done_open`` and ``open_limit``: an end of splat comes only for an open tile, and at most two are open, so no
+  tile ends its splat more than once and the ends come in the order of the starts.
+- ``done_splat`` and ``done_unadmitted``: at an end of splat the buffer at the merge pointer is in splat, and it is
+  not admitted to blur in the same cycle.
+
+The earlier check of ``tile_control`` alone assumed that headers are taken only on a free buffer and that each
+started tile ends its splat exactly once, in order. The first is now ``header_free``. Of the second, the order and
+"at most once" are proved. That every started tile does end its splat is a liveness property, which the mutant
+does not depend on, and it is not proved.
+
+Assumptions: reset in the first cycle and free later, one reset for every unit registered from the core reset as in
+the top level, ``scan_en`` at 0 and the clock gates as plain clocks. Decide, slice and the SRAMs are left out. Their
+outputs (``decide_done``, ``table_release``, the bank read data) are free inputs, as are the pixel port, the
+settings and the status inputs. The assertions of the six units are not part of this run.
 
 Mutant 90
 ---------
 
-``head_record`` is 0 with the table not held and the record full only in the few cycles between the release of a
-table on its last cell and the consumption or discard of that cell. A start beat at an open port in that window is
-stale and flushes the record, which gives both designs the same decision. The port is closed in that window only
-when a guide tile's ``lum_tlast`` falls inside it, for one cycle, in which the record is flushed and the table is
-not yet shown. The ``framing`` bench case drives that path.
+``head_record`` feeds four terms, which reach the rest of slice only through ``port_waits``, ``advance`` and
+``take_presented``. Task ``slice_rules`` proves that in every reachable state these three equal their values with
+``head_record`` at 1 (``waits_same``, ``advance_same``, ``take_same``), so the mutant takes the same next state and
+drives the same outputs in every cycle.
 
-- A probe in the 11 bench runs found no cycle in which the mutant would decide differently.
-- 24 random runs (15.1 million cycles), aimed at that window with short tiles, start beats late in a tile, stale and
-  newer tags, gaps and ``dep_tready`` stalls, met the window 2,833 times with the port open and 26 times with it
-  closed, with no difference at the outputs. The same benches caught the known-caught mutants 5, 21, 27, 29, 93,
-  101 and 104 within a few thousand cycles.
-- A property check did not finish in 20 minutes and is not a proof.
+The proof is by k-induction at depth 10 (it closes at 6), with 36 invariants on the record fetch, on the cell in the
+record against the beats of a held table that have passed stage 1 and the cycles since its fetch began, on the
+credits, and on the guide tile position and table state. The same run proves the 11 assertions of ``slice`` and the
+one of ``depth_fifo``, among them ``~consume | record_full``, on which the earlier property check did not finish.
+
+Assumptions: ``slice`` alone, its clock gates as plain clocks, reset in the first cycle and free later, ``scan_en``
+at 0, a guide beat that is not taken stays on the bus unchanged, and a shown table stays shown with its tag until
+slice releases it. The two rules do not apply in the cycle after a reset. The table rule is proved for tile control
+as ``table_kept`` in ``splat_prove``. The guide rule is the AXI4-Stream rule for the guide source.
+
+Negative runs and simulation
+----------------------------
+
+``make proofs`` at commit 3e3f952 ended PROOFS PASS and LOCKSTEP PASS in 82 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Input
+     - Result
+   * - ``splat_prove``
+     - RTL
+     - pass, k-induction
+   * - ``splat_no_clear``
+     - free-buffer flag without the buffer clear
+     - fails at step 5 (``header_free``), as expected
+   * - ``splat_done_idle``
+     - end of splat inverted
+     - fails at step 3 (``done_open``, ``done_splat``), as expected
+   * - ``slice_rules``
+     - RTL
+     - pass, k-induction
+   * - ``slice_rules_off_cell``
+     - ``head_record`` decoded from cell 0
+     - fails at step 5 (``advance_same``), as expected
+   * - side by side, mutant 90
+     - seeds 1 to 8, 5,154,550 cycles
+     - no difference
+   * - side by side, mutant 95
+     - the same stimulus
+     - no difference
+   * - side by side, ``head_record`` from cell 0
+     - seed 1, 70,489 cycles
+     - 52,154 cycles differ, as expected
+
+The side-by-side runs met the window of mutant 90 (a full record with the table released and ``fetch_cell`` not 1)
+in 936 cycles with the guide port open and 10 with it closed. An end of splat and an admission fell in the same
+cycle 8 times, always on different buffers.
 
 Not checked
 -----------
 
-No gate-level run was made for either mutant, and mutant 90 has no proof. Both stay listed as survivors.
+The proofs and the side-by-side benches use the RTL form of each mutant. The form of mutant 95 was read from the
+write enables of ``buffer_state[1]`` in the check's mutated netlist. No gate-level run was made for either mutant.

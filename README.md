@@ -50,12 +50,10 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 
 - Two control mutants survive the bench: `slice.head_record` stuck at 1 (`rtl/slice.sv`, line 142) and the condition
   that marks a tile buffer full after splat stuck at 0 (`rtl/tile_control.sv`, line 146). The mutation check passes
-  at 90% of control mutants. Side-by-side simulation found no difference at the ports for either, and a property
-  check of the tile control proved the second one equivalent under two assumptions about its neighbours; the first
-  has no proof (`runs/mutants_survivors.rst`).
-- The skid entry in front of slice stage 1 can never load (`rtl/slice.sv`, lines 221 and 229, the two branches that
-  the bench leaves untaken). A property check of the slice proved it, so its registers serve no function. They stay
-  in the frozen RTL (`runs/coverage_slice_skid.rst`).
+  at 90% of control mutants. `make proofs` proves both equivalent to the design under stated interface rules, and its
+  side-by-side benches find no difference at the ports (`runs/mutants_survivors.rst`, `formal/README.rst`).
+- The skid entry in front of slice stage 1 could never load. Commit 2efbac3 removed it, and a property check proves
+  the assertion that replaces it (`runs/coverage_slice_skid.rst`).
 - A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
   waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
   in `doc/interface.rst`.
