@@ -6,7 +6,7 @@ module clock_gate (
   output logic gated_clk
 );
 
-  // the gated registers hold disparity data only, which no control term reads
+  // the gated registers hold data that none of the checked terms depends on
   assign gated_clk = clk;
 
 endmodule
