@@ -135,3 +135,7 @@ export GDS_EMPTY_MACROS   = fakeram
 export ECO_GUIDE_INPUT_DELAY = 460
 export ECO_SETUP_MARGIN   = 30
 export ECO_HOLD_MARGIN    = 3
+
+# leakage recovery after the eco, slack counted above the eco's own setup result. Its fast cells lie on the paths
+# it repaired, nearly all within 50 ps of that result, so the rounds start lower than before routing.
+export FINAL_LEAKAGE_SLACK_STEPS = 80 50 30 15 8
