@@ -60,7 +60,8 @@ $(PNR_DIR)/5_1_global_route.odb: $(PNR_DIR)/4_1_cts.odb $(POST_PLACE_DEPS) $(FLO
 $(PNR_DIR)/5_2_detail_route.odb: $(PNR_DIR)/5_1_global_route.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/detail_route.tcl
 	$(call PNR_RUN,$<,5_2_detail_route,detail_route.tcl)
 
-$(PNR_DIR)/5_3_leakage.odb: $(PNR_DIR)/5_2_detail_route.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/leakage.tcl
+$(PNR_DIR)/5_3_leakage.odb: $(PNR_DIR)/5_2_detail_route.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/leakage.tcl \
+		$(FLOW_SCRIPTS)/vt_recovery.tcl
 	$(call PNR_RUN,$<,5_3_leakage,leakage.tcl)
 
 $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_leakage.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/fill.tcl
@@ -69,10 +70,14 @@ $(PNR_DIR)/6_1_fill.odb: $(PNR_DIR)/5_3_leakage.odb $(POST_PLACE_DEPS) $(FLOW_SC
 $(PNR_DIR)/6_2_eco.odb: $(PNR_DIR)/6_1_fill.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/eco.tcl $(PNR_ECO_REPAIR)
 	$(call PNR_RUN,$<,6_2_eco,eco.tcl)
 
+$(PNR_DIR)/6_3_leakage.odb: $(PNR_DIR)/6_2_eco.odb $(POST_PLACE_DEPS) $(FLOW_SCRIPTS)/final_leakage.tcl \
+		$(FLOW_SCRIPTS)/vt_recovery.tcl
+	$(call PNR_RUN,$<,6_3_leakage,final_leakage.tcl)
+
 # the last stage's database is the final one
-$(PNR_DIR)/final.odb: $(PNR_DIR)/6_2_eco.odb
+$(PNR_DIR)/final.odb: $(PNR_DIR)/6_3_leakage.odb
 	cp $< $@
-	cp $(PNR_DIR)/6_2_eco.def $(PNR_DIR)/final.def
+	cp $(PNR_DIR)/6_3_leakage.def $(PNR_DIR)/final.def
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/merge_gds.py
 	klayout -zz -r $(FLOW_SCRIPTS)/merge_gds.py -rd layout_def=$(PNR_DIR)/final.def -rd out=$@ \
