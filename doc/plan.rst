@@ -319,7 +319,8 @@ Clocks, resets and modes
 The modes are ``func`` and ``shift``. ``scan_en`` is 0 in ``func`` and 1 in ``shift``. Capture runs at the functional
 clocks. The design has full scan in 16 chains: chains 0 to 14 in ``clk`` and chain 15 in ``pclk``. No chain mixes
 clocks, so no lockup latch is needed, and no chain ends on a synchronizer's first stage. Chains are stitched by
-location after global placement.
+location after global placement, and each chain takes the flops of one clock gate at a time, so that few shift paths
+run between two gates' subtrees of the clock tree.
 
 Each domain has its own active-low reset, ``rst_n`` for the core and ``presetn`` for APB. Both are asynchronous at the
 pin and pass a two-flop reset synchronizer in their own domain. Every flop then uses a synchronous reset from that

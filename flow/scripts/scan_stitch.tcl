@@ -46,6 +46,18 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
+# the nearest clock gate above a net, or the clock port where there is none
+proc clock_group {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set inst [[net_driver $net] getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[single_input $inst] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
 proc is_scan_flop {inst} {
   return [string match SDF* [[$inst getMaster] getName]]
 }
@@ -55,9 +67,11 @@ proc location {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# scan flops by clock domain
+# scan flops by clock domain and clock gate
 array unset domain_of
 array unset port_of_net
+array unset group_of
+array unset group_of_net
 set flops {}
 foreach inst [$block getInsts] {
   if {![is_scan_flop $inst]} {
@@ -66,8 +80,10 @@ foreach inst [$block getInsts] {
   set clock_net [pin_net $inst CLK]
   if {![info exists port_of_net($clock_net)]} {
     set port_of_net($clock_net) [clock_port $clock_net]
+    set group_of_net($clock_net) [clock_group $clock_net]
   }
   set domain_of($inst) $port_of_net($clock_net)
+  set group_of($inst) $group_of_net($clock_net)
   lappend flops $inst
 }
 
@@ -104,8 +120,19 @@ foreach inst $flops {
   }
 }
 
-# chains of one domain: strips of equal count from west to east, each walked
-# north along its western half and back south along its eastern half
+# a loop north along the western half of the entries and back south along the eastern half
+proc walk {entries} {
+  set entries [lsort -integer -index 1 $entries]
+  set half [expr {[llength $entries] / 2}]
+  set north [lsort -integer -increasing -index 2 [lrange $entries 0 [expr {$half - 1}]]]
+  set south [lsort -integer -decreasing -index 2 [lrange $entries $half end]]
+  return [concat $north $south]
+}
+
+# Chains of one domain are strips of equal count from west to east. A strip
+# takes the flops of one clock gate at a time, the gates in order of their mean
+# x, because a link between two gates' subtrees carries the skew between them
+# as hold need.
 proc order_chains {members count} {
   set by_x {}
   foreach inst $members {
@@ -116,12 +143,23 @@ proc order_chains {members count} {
   set chains {}
   for {set chain 0} {$chain < $count} {incr chain} {
     set strip [lrange $by_x [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $strip] / 2}]
-    set north [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    array unset pieces
+    foreach entry $strip {
+      lappend pieces($::group_of([lindex $entry 0])) $entry
+    }
+    set by_mean_x {}
+    foreach group [array names pieces] {
+      set sum 0
+      foreach entry $pieces($group) {
+        incr sum [lindex $entry 1]
+      }
+      lappend by_mean_x [list $group [expr {double($sum) / [llength $pieces($group)]}]]
+    }
     set order {}
-    foreach entry [concat $north $south] {
-      lappend order [lindex $entry 0]
+    foreach piece [lsort -real -index 1 $by_mean_x] {
+      foreach entry [walk $pieces([lindex $piece 0])] {
+        lappend order [lindex $entry 0]
+      }
     }
     lappend chains $order
   }
@@ -176,6 +214,7 @@ proc output_net {inst} {
 }
 
 set chain 0
+set crossings 0
 foreach order $chains {
   set last [expr {[llength $order] - 1}]
   while {[info exists no_end([lindex $order $last])]} {
@@ -187,9 +226,14 @@ foreach order $chains {
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
   set previous [port_net "scan_in\[$chain\]"]
+  set group ""
   foreach inst $order {
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
+    if {$group ne "" && $group ne $group_of($inst)} {
+      incr crossings
+    }
+    set group $group_of($inst)
   }
 
   set scan_out [$block findBTerm "scan_out\[$chain\]"]
@@ -204,6 +248,6 @@ foreach order $chains {
   puts [format "scan chain %2d: %s, %d flops" $chain $domain_of([lindex $order 0]) [llength $order]]
   incr chain
 }
-puts "scan: [llength $flops] flops on $chain chains, [array size no_end] kept off chain ends"
+puts "scan: [llength $flops] flops on $chain chains, [array size no_end] kept off chain ends, $crossings links between clock gates"
 
 save_stage
