@@ -142,6 +142,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 328.1 x 205.2 um
      - ``timing_routed_repair.rst``, ``signoff_kyllini_sde.txt``
+   * - scan chains stitched by clock gate, flow
+     - 5c58d94
+     - final
+     - +20.6 ps
+     - 0
+     - +8.6 ps
+     - 6
+     - 0
+     - 328.1 x 205.2 um
+     - ``scan_hold_buffers.rst``
 
 The two control mutants that survive the bench are described in ``mutants_survivors.rst``, and the skid entry of
 slice stage 1, whose two branches no bench run takes, in ``coverage_slice_skid.rst``.
