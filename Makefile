@@ -56,12 +56,14 @@ ci: model-test bench synth eqcheck pnr-place pnr-gate early placed-check
 # The own checks run after a failing verdict too, so that one run lists every miss; the target fails
 # unless the verdict is SIGNOFF PASS and every own check passed.
 SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
+# --release for the release run
+SIGNOFF_ARGS ?=
 
 signoff: vectors
 	$(MAKE) synth
 	$(MAKE) pnr-final pnr-timing pnr-layout-image
 	rm -f $(SIGNOFF_REPORT)
-	signoff run $(CONFIG) -j 8; status=$$?; \
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k checks SCAN_DB=$(PNR_DIR)/final.odb; checks=$$?; \
 	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_REPORT)); \
 	echo "make signoff: verdict $${verdict:-missing in $(SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
