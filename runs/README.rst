@@ -152,7 +152,45 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 328.1 x 205.2 um
      - ``scan_hold_buffers.rst``
+   * - 1.6 to 1 die and new freeze, whole sign-off (every check but ``record``)
+     - edc2d8c
+     - sign-off
+     - +44.2 ps
+     - 0
+     - +5.5 ps
+     - 38
+     - 0
+     - 327.9 x 205.2 um
+     - ``route_outline_freeze.rst``
+   * - leakage recovery after the eco, slack and electrical checks
+     - b904d6f
+     - sign-off
+     - +42.5 ps
+     - 0
+     - +8.5 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``route_leakage_recovery.rst``
+   * - release 1.0, whole sign-off, recorded (SIGNOFF PASS)
+     - 34ff00c
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.6 ps
+     - 25
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde.txt``, ``route_summary.txt``, ``route_leakage_recovery.rst``, ``scan_hold_buffers.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit
 2efbac3, in ``coverage_slice_skid.rst``.
+
+``make signoff`` fails unless the verdict is SIGNOFF PASS and every own check passes. It was run once on a scratch
+copy of the layout of edc2d8c whose final DEF had the wiring of 137 of its 68,754 nets removed. The sign-off command
+failed four checks (``routing``, ``parasitics``, ``slack`` and ``record``), the own checks still ran and passed, and
+the target ended with exit status 2::
+
+    SIGNOFF FAIL kyllini_sde (not signed off): 24 passed; failed: routing, parasitics, slack, record; ...
+    make signoff: verdict FAIL, sign-off exit 1, own checks exit 0

@@ -111,12 +111,32 @@ data-path hold buffers than any run of the old order. To test whether the order 
 CTS database was restitched by gate with its tree and cells unchanged, and hold was repaired again. Scan hold buffers fell from 2,257 to 59 and data-path ones went from 1,511 to 1,528, so the order has
 no direct effect on them, and the difference between the full runs was not traced further.
 
+Release layout
+--------------
+
+The stitching by gate went into the layout of commit 34ff00c, together with the 1.6 to 1 die, the new freeze and
+leakage recovery after the eco, built at 8 threads. Its stitch log counts 103 links between clock gates, and the
+whole sign-off run on it passed (``signoff_kyllini_sde.txt``).
+
+======================================  ========================  ========================
+Figure, final layout                    edc2d8c (old order)       34ff00c (by gate)
+======================================  ========================  ========================
+hold buffers, final                     7,284                     2,186
+  on scan paths                         5,092                     179
+  on other data paths                   2,148                     1,970
+  at macro inputs                       44                        37
+placed cells                            64,098                    59,046
+setup, ``func`` at SS, sign-off         +44.2 ps                  +31.6 ps
+hold at FF, sign-off                    +5.5 ps                   +2.6 ps
+TT leakage, cells (estimate)            0.0362 mW                 0.0353 mW
+======================================  ========================  ========================
+
+The layout of 34ff00c also recovers leakage after the eco, so its leakage and slack do not isolate the stitching.
+
 Not checked
 -----------
 
-``signoff run`` was not run on the new layout, and the sign-off figures in the README and ``route_summary.txt``
-still describe f2583f0. The scan shift check simulates without delays, so shift hold rests on the flow's reports,
-which time hold at FF only.
-Of the 229 scan links that still carry hold buffers in the committed run, 135 join two leaves of the ungated tree,
-46 two leaves of one gate, 17 one leaf, 21 are among the 108 gate crossings and 10 start at a scan-in port. Ordering
-by leaf after the clock tree is built was not tried.
+The scan shift check simulates without delays, so shift hold rests on the flow's reports and on sign-off, which time
+hold at FF and SS. On the layout of 5c58d94, 229 scan links still carried hold buffers: 135 join two leaves of the
+ungated tree, 46 two leaves of one gate, 17 one leaf, 21 are among the 108 gate crossings and 10 start at a scan-in
+port. Ordering by leaf after the clock tree is built was not tried.
