@@ -182,6 +182,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde.txt``, ``route_summary.txt``, ``route_leakage_recovery.rst``, ``scan_hold_buffers.rst``
+   * - release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone (SIGNOFF PASS, record compared)
+     - ef73bbd
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.6 ps
+     - 25
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde.txt``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -1,28 +1,31 @@
 Views readback
 ==============
 
-``make views`` and ``make views-check`` on the layout of commit f2583f0 (die 335.016 x 213.84 um), 3 threads. The
-check reads the LEF and GDS in KLayout and the netlist, SPEF, Liberty and SDC views in OpenSTA 3.1.0, one fresh
-session for each mode and corner, and compares them with each other and with the flow's timing reports
-(``build/pnr/reports``, rebuilt on the same extraction) and ``runs/timing_*.txt``. It ended with 35 items passed and
-6 noted, in 7.4 minutes.
+``make views`` and ``make views-check`` on the release layout of commit 34ff00c (die 334.8 x 209.52 um), 3 threads.
+The check reads the LEF and GDS in KLayout and the netlist, SPEF, Liberty and SDC views in OpenSTA 3.1.0, one fresh
+session for each mode and corner, and compares them with each other, with the flow's timing reports
+(``build/pnr/reports``, on the same extraction) and with the recorded sign-off run (``runs/signoff.csv``). The
+layout tables of ``doc/integration.rst`` are then written from the same views by ``make views-doc``.
 
-The hand-off SDC had been a copy of the constraints, which source the sign-off helper for ``at_mean_arrival``. It is
-now written by ``scripts/plain_sdc.py`` for each mode and corner, with each port delay a number: the budget plus or
-minus the late (``-max``) or early (``-min``) arrival at the reference register. The first version measured that
-arrival in the layout tool, whose timer picked other reference registers than OpenSTA's, and the plain SDC then
-timed the ports up to 0.35 ps apart from its source in ``func`` and 3.7 ps apart in ``shift``. The arrivals are now
-measured by OpenSTA on the netlist and SPEF views, and the two agree to 0.001 ps. Given a source with a helper call
-that is not ``at_mean_arrival`` (``tests/cases/plain_sdc_unknown_helper.sdc``), the generator stops and writes
-nothing::
+Plain SDC
+---------
+
+The constraints source the sign-off helper for ``at_mean_arrival``, which the chip team does not have. The hand-off
+SDC is written by ``scripts/plain_sdc.py`` for each mode and corner, with each port delay a number: the budget plus
+or minus the late (``-max``) or early (``-min``) clock arrival at the reference register, which OpenSTA measures on
+the netlist and SPEF views. A first version measured the arrival in the layout tool, whose timer picked other
+reference registers, and the plain SDC then timed the ports up to 3.7 ps apart from its source in ``shift``. Given
+a source with a helper call that is not ``at_mean_arrival`` (``tests/cases/plain_sdc_unknown_helper.sdc``), the
+generator stops and writes nothing::
 
     FAIL plain SDC tests/cases/plain_sdc_unknown_helper.sdc: line 13: 'mean_clock_arrival' is no SDC object query,
     and plain SDC cannot carry it
 
-The Liberty views written from the plain SDC are identical to those written before from the copied SDC, since the
-model sets its own delays at the ports. One SPEF serves every corner: ``rcx_patterns.rules`` holds one RC model, and
-sign-off's extraction of this layout was one file for SS, TT and FF as well. ``extract.tcl`` now stops on rules of
-more than one model.
+One SPEF serves every corner: ``rcx_patterns.rules`` holds one RC model, and sign-off's extraction was one file for
+SS, TT and FF as well. ``extract.tcl`` stops on rules of more than one model.
+
+Results
+-------
 
 .. list-table::
    :header-rows: 1
@@ -34,75 +37,86 @@ more than one model.
      - Result
    * - LEF size, GDS extent
      - all
-     - DEF die 335.016 x 213.84 um
-     - 335.016 x 213.84 um, both at the origin
+     - DEF die 334.8 x 209.52 um
+     - 334.8 x 209.52 um, both at the origin
      - agree
    * - LEF pins, GDS labels
      - all
      - 215 netlist ports
-     - 215 pins on the die edge, 215 labels on their LEF pin; VDD and VSS on 32 M9 straps
+     - 215 pins on the die edge, 215 labels on their LEF pin, VDD and VSS on 32 M9 shapes
      - agree
    * - unannotated drivers
      - all
      - none with a load
-     - 437 drivers without a load (unused half-adder and SRAM outputs), 0 with one
+     - 463 drivers without a load (unused half-adder and SRAM outputs), 0 with one
      - agree
    * - plain SDC against its source
-     - SS, TT, FF, func and shift
+     - SS, TT, FF, ``func`` and ``shift``
      - source SDC with the helper
      - every port's setup and hold slack within 0.001 ps
      - agree
    * - worst setup
-     - SS func
-     - 28.97 ps (``func_slow.rpt``, ``timing_func_slow.txt``)
-     - 29.126 ps
-     - agree within 0.16 ps (timer versions)
+     - SS ``func``
+     - sign-off 31.6 ps, flow 24.10 ps
+     - 31.04 ps
+     - agrees with sign-off within 0.6 ps, the flow's timer differs (below)
    * - worst hold
-     - FF func
-     - 11.16 ps (``func_fast.rpt``, ``timing_func_fast.txt``)
-     - 11.157 ps
-     - agree
+     - FF ``func``
+     - sign-off 2.6 ps, flow 3.35 ps
+     - 4.18 ps
+     - agrees with sign-off within 1.6 ps (extraction)
    * - ``clk`` insertion
-     - SS func, FF func
-     - 162.46 to 272.82 ps, 93.40 to 174.11 ps
-     - 162.39 to 272.84 ps, 93.42 to 174.05 ps
+     - SS, FF ``func``
+     - 177.74 to 282.70 ps, 100.08 to 179.87 ps
+     - 177.72 to 282.65 ps, 100.06 to 179.88 ps
      - agree within 0.1 ps
    * - ``pclk`` insertion
-     - SS func, FF func
-     - 69.38 to 86.43 ps, 44.52 to 56.01 ps
-     - 69.42 to 86.44 ps, 44.50 to 55.98 ps
+     - SS, FF ``func``
+     - 69.64 to 84.65 ps, 42.82 to 54.71 ps
+     - 69.67 to 84.70 ps, 42.80 to 54.68 ps
      - agree
-   * - ``clk`` insertion and worst hold
-     - SS shift, FF shift
-     - 272.82 ps max, hold 11.16 ps (``shift_*.rpt``)
-     - 264.99 ps max, hold 12.735 ps
+   * - worst hold, ``clk`` insertion
+     - FF ``shift``
+     - flow 3.35 ps, 179.87 ps max
+     - 10.10 ps, 173.61 ps max
      - differ, noted (below)
    * - Liberty clock tree arcs with 5% derates
      - SS, TT, FF
-     - netlist ``clk`` 162.4 to 272.8 ps at SS
-     - 165.1 to 273.1 ps at SS; within 2.8 ps at every corner for both clocks
+     - netlist ``clk`` 177.7 to 282.7 ps at SS
+     - 178.8 to 282.9 ps at SS, within 1.1 ps at every corner for both clocks
      - agree
    * - Liberty port slack with 5% derates
-     - SS, TT, FF func
+     - SS, TT, FF ``func``
      - netlist port slack
-     - never more than 0.18 ps more optimistic; up to 15.0 ps more pessimistic (``pix_tdata[29]`` hold at SS)
+     - never more than 0.21 ps more optimistic, up to 25.0 ps more pessimistic
      - agree, the view is conservative
 
-The Liberty views' clock-to-output and clock tree arcs are the block's delays without the SDC's derates. Without
-derates in the chip's session the view's output slack came out 20 to 24 ps higher than the netlist's at SS, for
-setup and hold alike. With the chip's 5% applied to the view, as ``doc/integration.rst`` asks, outputs agree within
-0.8 ps. Input setup and hold arcs are pessimistic by up to 15 ps on a few pins. The worst of each port group is
-within 1 ps, except the pixel inputs' setup and hold (up to 1.0 ps), the guide inputs' hold (6.7 ps at SS, 2.2 ps at
-TT) and the APB inputs' setup (up to 11.6 ps, at 4.4 ns of slack). ``rst_n`` and ``presetn`` have no arcs in the
-view, because the model leaves out their ``set_max_delay`` bounds (``-to`` and ``-through`` exceptions are dropped).
+The check fails on a record that does not match. With ``setup_slack_ns`` of a copy of ``runs/signoff.csv`` raised
+by 10 ps it ended::
 
-In ``shift`` the flow's timer and OpenSTA differ: OpenSTA finds the longest ``clk`` insertion 7.8 ps shorter at SS
-and 8.7 ps at FF, the mean arrival 2.4 ps earlier at SS, and the worst hold 1.6 ps better at FF, while ``func`` agrees.
-The cause was not found. Sign-off times with OpenSTA, so the plain ``shift`` SDC follows OpenSTA, and the check
-records these rows without judging them.
+    FAIL worst setup as in the recorded sign-off run, ss.func: views 31.036 ps, runs/signoff.csv 41.6 ps
+    FAIL views readback: 1 of 43 items
 
-Not checked: the GDS against the sign-off DRC and LVS (sign-off's own checks), chip-level use of the views, and the
-views of the new layout, which must be built and read back again (``doc/integration.rst``, "Rebuilding the views").
-The SPEF is the flow's extraction. Sign-off's extraction of the same layout, read once for comparison, has 6% less
-total capacitance on the same 68,375 nets, with a median difference of 13% per net; the worst setup slack of the two
-differs by 1.6 ps (28.97 against 30.58 ps).
+Differences
+-----------
+
+The layout tool's timer reads the worst setup at SS 7 ps lower than OpenSTA and sign-off. On its worst path
+(``decide.g_lane[1].at_end[3]`` to ``disparity[13]``) the clock paths and the first 16 cells agree within 0.05 ps,
+and the tool then gives three full adders (FAx1) and a majority gate (MAJx2) 8 to 13 ps more each, so the path
+reads 24.1 ps there and 66.0 ps in OpenSTA. The flow's reports are therefore conservative on adder chains, and the readback judges the
+views against sign-off and shows the flow's worst slack beside it.
+
+In ``shift`` the views give a hold 7 ps better and a ``clk`` insertion 6 ps shorter than the flow at FF. With
+``scan_en`` at 1 each clock gate's test enable is held at 1, and OpenSTA then passes no clock edge through the gate,
+so the registers behind the 39 clock gates are not timed in ``shift``. A report to the SI pin of sign-off's worst
+hold endpoint (``blur.g_lane[1].g_field[0].sample[13]``, behind ``blur.g_lane[1].u_lane_gate``) finds the path in
+``func`` (4.18 ps) and no path in ``shift``. Sign-off times these registers in ``shift`` and found +2.6 ps. A chip
+session that reads the ``shift`` SDC in OpenSTA must take the same care (``doc/integration.rst``, "Scan").
+
+The Liberty views' clock-to-output and clock tree arcs are the block's delays without the SDC's derates, and the
+chip must apply its 5% derates to the block. ``rst_n`` and ``presetn`` have no arcs in the view, because the model
+leaves out their ``set_max_delay`` bounds, and the views model ``func`` only.
+
+Not checked: the GDS against the sign-off DRC and LVS (sign-off's own checks) and chip-level use of the views. The
+hand-off SPEF is the flow's extraction. Sign-off's extraction of the layout of f2583f0, read once for comparison, had
+6% less total capacitance on the same nets, with a median difference of 13% per net.

@@ -8,10 +8,12 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 
 <img src="runs/kyllini_sde_layout.png" width="480" alt="Routed layout: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: release 1.0, signed off.** Release 1.0 is commit ef73bbd. The whole sign-off run on its layout ended
-SIGNOFF PASS, with 28 checks passed in `func` and `shift` at every corner, the locked limits compared and the
-outline goal met, and the project's own checks pass on the same layout. The RTL is frozen at commit 2efbac3
-(`doc/plan.rst`, RTL freeze), which removed a slice entry that could never load. `signoff/pending` holds no open item.
+**Status: release 1.0, signed off.** Release 1.0 is commit ef73bbd. `make signoff SIGNOFF_ARGS=--release` on a
+clean clone of it, with an empty build folder, rebuilt the layout byte for byte and ended SIGNOFF PASS under the
+release bars: 29 checks passed in `func` and `shift` at every corner, with the locked limits and the recorded
+figures compared and the outline goal met, and the project's own checks passed on the same layout. The RTL is
+frozen at commit 2efbac3 (`doc/plan.rst`, RTL freeze), which removed a slice entry that could never load.
+`signoff/pending` holds no open item.
 
 ## Targets and results
 
