@@ -13,6 +13,7 @@ SOURCE_TOLERANCE = 0.5
 REPORT_TOLERANCE = 1.0
 MODEL_TOLERANCE = 1.0
 TREE_TOLERANCE = 3.0
+SIGNOFF_TOLERANCE = 2.0
 
 REPORT_CORNER = {"slow": "ss", "fast": "ff"}
 GROUPS = ["pix", "lum", "dep", "apb", "scan", "control"]
@@ -215,6 +216,17 @@ def read_report(path):
             "latency": parse_latency(section[1].splitlines(), path)}
 
 
+def read_signoff_record(path):
+    figures = {}
+    for line in open(path):
+        fields = line.strip().split(",")
+        if len(fields) == 3 and fields[1] in ("setup_slack_ns", "hold_slack_ns"):
+            figures[fields[1]] = 1000 * float(fields[2])
+    if len(figures) != 2:
+        raise CheckError(f"{path}: no setup_slack_ns and hold_slack_ns")
+    return figures
+
+
 def read_run_record(path):
     text = open(path).read()
     worst = re.search(r"worst slack (max|min) (-?[\d.]+)", text)
@@ -408,8 +420,10 @@ def main():
                 record = read_run_record(os.path.join(args.runs, f"timing_{mode}_{role}.txt"))
                 check = "setup" if report["check"] == "max" else "hold"
                 mine = flat[key]["worst"][check]
-                items.append((f"worst {check} as in the flow's report, {key}",
-                              abs(mine - report["worst"]) <= REPORT_TOLERANCE if mode == args.modes[0] else None,
+                # the layout tool's timer and the static timer of the views and of sign-off differ on some
+                # arcs of the full adders (8 to 13 ps each on the worst path), so the flow's worst slack is
+                # shown beside the views' and sign-off's is the one judged
+                items.append((f"worst {check} as in the flow's report, {key}", None,
                               f"views {mine:.3f} ps, {mode}_{role}.rpt {report['worst']:.2f}, "
                               f"runs/timing_{mode}_{role}.txt {record:.2f}"))
                 for clock, (low, high) in report["latency"].items():
@@ -422,6 +436,17 @@ def main():
                                   f"views {mine_low} to {mine_high} ps, report {low} to {high}"))
                 records[key] = {"report_worst": report["worst"], "report_check": check, "record_worst": record,
                                 "report_latency": report["latency"]}
+
+        # The recorded sign-off run gives the worst setup (func at SS) and the worst hold (at FF). Only func is
+        # compared, because with scan_en at 1 the static timer passes no clock edge through a clock gate, which
+        # leaves the registers behind the gates untimed in shift.
+        signoff = read_signoff_record(os.path.join(args.runs, "signoff.csv"))
+        for check, key, mine in (("setup", "ss.func", flat["ss.func"]["worst"]["setup"]),
+                                 ("hold", "ff.func", flat["ff.func"]["worst"]["hold"])):
+            figure = signoff[f"{check}_slack_ns"]
+            items.append((f"worst {check} as in the recorded sign-off run, {key}",
+                          abs(mine - figure) <= SIGNOFF_TOLERANCE,
+                          f"views {mine:.3f} ps, runs/signoff.csv {figure:.1f} ps"))
 
         # the Liberty view against the flat netlist
         trees = {}
