@@ -86,7 +86,8 @@ views-check: pnr-views pnr-timing
 
 # the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing
 VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.def --top $(DESIGN_NAME) \
-	--results $(VIEWS_CHECK_DIR)/results.json --out doc/views
+	--results $(VIEWS_CHECK_DIR)/results.json --out doc/views \
+	--arrivals $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(PNR_DIR)/arrivals/$(corner).$(mode).tsv))
 
 views-doc:
 	$(PYTHON) scripts/views_doc.py $(VIEWS_DOC_ARGS)

@@ -220,6 +220,21 @@ def port_timing(results, sources):
                                       rows)
 
 
+def arrivals(paths, sources):
+    rows = []
+    for path in paths:
+        lines = [line.rstrip("\n").split("\t") for line in open(path) if line.strip()]
+        if not lines or lines[0] != ["mode", "corner", "clock", "mean", "reference_pin", "early", "late"]:
+            raise DocError(f"{path}: not a table of clock arrivals")
+        for mode, corner, clock, mean, pin, early, late in lines[1:]:
+            rows.append([f"``{mode}``", corner.upper(), f"``{clock}``", f"{float(mean):.1f}",
+                         f"``{pin.rsplit('/', 1)[0]}``", f"{float(early):.1f}", f"{float(late):.1f}"])
+    if not rows:
+        raise DocError("no clock arrivals")
+    return mark(sources) + list_table(["Mode", "Corner", "Clock", "Mean (ps)", "Reference register", "Early (ps)",
+                                       "Late (ps)"], rows, [8, 8, 8, 10, 42, 10, 10])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--lef", required=True)
@@ -227,6 +242,7 @@ def main():
     parser.add_argument("--results", required=True, help="results.json of the views readback")
     parser.add_argument("--top", default="kyllini_sde")
     parser.add_argument("--out", required=True, help="folder of the generated tables")
+    parser.add_argument("--arrivals", nargs="+", required=True, help="clock arrival tables of the plain SDC")
     parser.add_argument("--check", action="store_true", help="compare with the folder instead of writing it")
     args = parser.parse_args()
 
@@ -245,6 +261,7 @@ def main():
             "pin_list.inc": pin_list(table, [args.lef]),
             "insertion.inc": insertion(results, [args.results]),
             "port_timing.inc": port_timing(results, [args.results]),
+            "arrivals.inc": arrivals(args.arrivals, args.arrivals),
         }
     except (OSError, DocError, KeyError, ValueError) as error:
         sys.exit(f"FAIL views doc: {type(error).__name__}: {error}")
