@@ -2,6 +2,7 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
 CONFIG := signoff/kyllini_sde.toml
+ECO_CONFIG := signoff/kyllini_sde_eco1.toml
 VECTORS := build/vectors
 PYTHON ?= python3
 
@@ -10,8 +11,10 @@ include tools/pnr.mk
 include tools/checks.mk
 include formal/proofs.mk
 include tools/lockstep.mk
+include tools/eco.mk
 
-.PHONY: cell-kinds help vectors model-test bench lint ci early placed-check signoff views views-check views-doc clean
+.PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
+	signoff-1.0 signoff-1.1 eco-checks eco-proofs views views-check views-doc clean
 
 help:
 	@echo "make vectors      reference-model vectors for the testbench"
@@ -21,8 +24,11 @@ help:
 	@echo "make eqcheck      equivalence of the synthesized netlist with the RTL"
 	@echo "make pnr-place    floorplan, power grid, scan and placement to build/pnr"
 	@echo "make proofs       property checks and side-by-side mutant benches (not in CI)"
+	@echo "make eco-proofs   the same on the release 1.1 sources"
 	@echo "make ci           what CI runs"
-	@echo "make signoff      every level from RTL to GDS, then the sign-off command"
+	@echo "make eco-bench    release 1.1: sign-off checks lock, design, bench, coverage and mutants of the patched sources"
+	@echo "make eco-final    release 1.1: the ECO on the release 1.0 layout, to build/eco/pnr"
+	@echo "make signoff      release 1.0 and then release 1.1 from RTL to GDS, each with the sign-off command"
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with the flow's reports"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
@@ -50,24 +56,67 @@ placed-check: pnr-place
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/3_3_detail_place.def \
 		--floorplan-def $(PNR_DIR)/2_4_scan_swap.def --config flow/config.mk
 
-ci: model-test bench synth eqcheck pnr-place pnr-gate early placed-check
+# release 1.1: the patched sources against the ECO configuration
+eco-bench: vectors eco-sources
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_eco_bench
 
-# every result from a clean checkout: layout to GDS, the sign-off command, then the project's own checks.
-# The own checks run after a failing verdict too, so that one run lists every miss; the target fails
-# unless the verdict is SIGNOFF PASS and every own check passed.
+ci: model-test bench eco-bench synth eqcheck pnr-place pnr-gate early placed-check
+
+# every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
+# followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
+# so that one run lists every miss; the target fails unless both verdicts are SIGNOFF PASS and every own check
+# passed.
 SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
-# --release for the release run
+ECO_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco1/report.json
+# --release for the release runs
 SIGNOFF_ARGS ?=
+verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
 
 signoff: vectors
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; \
+	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT))"; \
+	exit $$status
+
+signoff-1.0: vectors
 	$(MAKE) synth
 	$(MAKE) pnr-final pnr-timing pnr-layout-image
 	rm -f $(SIGNOFF_REPORT)
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k checks SCAN_DB=$(PNR_DIR)/final.odb; checks=$$?; \
-	verdict=$$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(SIGNOFF_REPORT)); \
-	echo "make signoff: verdict $${verdict:-missing in $(SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	verdict=$(call verdict,$(SIGNOFF_REPORT)); \
+	echo "make signoff-1.0: verdict $${verdict:-missing in $(SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+signoff-1.1: vectors
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-final eco-timing eco-layout-image
+	rm -f $(ECO_SIGNOFF_REPORT)
+	signoff run $(ECO_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k eco-frozen-check eco-checks; checks=$$?; \
+	verdict=$(call verdict,$(ECO_SIGNOFF_REPORT)); \
+	echo "make signoff-1.1: verdict $${verdict:-missing in $(ECO_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# the cells that the ECO took out, as the configuration's [frozen] exceptions name them
+eco-frozen-check: $(ECO_PNR_DIR)/7_1_eco_patch.odb
+	$(PYTHON) scripts/eco_frozen.py compare --removed $(ECO_PNR_DIR)/7_1_removed_cells.txt \
+		--toml signoff/kyllini_sde_eco1.removed.toml
+
+# make proofs on the patched sources, in a tree whose rtl/ and tb/ are the patched copies; formal/ is copied too,
+# since its tasks reach the RTL and their run folders by relative paths
+ECO_PROOFS_TREE = $(ECO_DIR)/proofs
+
+eco-proofs: eco-sources
+	rm -rf $(ECO_PROOFS_TREE)
+	mkdir -p $(ECO_PROOFS_TREE)/build
+	for entry in $(filter-out build formal rtl tb,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ECO_PROOFS_TREE)/$$entry; done
+	cp -r formal $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_PROOFS_TREE)/
+	$(MAKE) -C $(ECO_PROOFS_TREE) proofs
+
+# the own checks on the ECO layout; the floorplan, and so its utilization, is that of release 1.0
+eco-checks: $(ECO_PNR_DIR)/final.lef $(ECO_PNR_DIR)/final.spef
+	$(MAKE) -k checks PNR_DIR=$(ECO_PNR_DIR) CHECKS_DIR=$(ECO_DIR)/checks SCAN_DB=$(ECO_PNR_DIR)/final.odb \
+		RTL_FILES="$(ECO_RTL_FILES)" RESET_NETLIST=$(ECO_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def
 
 # hand-off views, and the reserved M7 bands open in their abstract
 views: pnr-views
