@@ -41,8 +41,8 @@ property-checks: $(PROOF_COPIES)
 	  file=$${job%%:*}; task=$${job#*:}; run=$(FORMAL_DIR)/$${file}_$$task; \
 	  start=$$(date +%s); \
 	  (cd formal && sby -f -d ../$$run $$file.sby $$task > /dev/null 2>&1) || failed=1; \
-	  printf '%-26s %-22s %5d s\n' $${file}_$$task "$$(grep -o 'DONE (.*)' $$run/logfile.txt 2>/dev/null || echo 'no result')" \
-	    $$(( $$(date +%s) - start )); \
+	  result="$$(grep -o 'DONE (.*)' $$run/logfile.txt 2>/dev/null)" || { result='no result'; failed=1; }; \
+	  printf '%-26s %-22s %5d s\n' $${file}_$$task "$$result" $$(( $$(date +%s) - start )); \
 	done; \
 	if [ $$failed = 0 ]; then echo "PROOFS PASS"; else echo "PROOFS FAIL"; exit 1; fi
 
