@@ -39,7 +39,11 @@ eco-sources: $(ECO_SRC)/.done
 
 # synthesis of the changed RTL with the release 1.0 settings
 $(ECO_NETLIST): $(ECO_SRC)/.done tools/synth.tcl $(SYNTH_SDC)
-	$(MAKE) synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+	mkdir -p $(ECO_SYNTH_DIR)
+	rm -rf $(ECO_SYNTH_DIR)/stages
+	gatesyn --run-record $(ECO_SYNTH_DIR)/synth.run.json tools/synth.tcl $(ECO_SYNTH_DIR) $(SYNTH_SDC) $(CANDIDATES) \
+	    "$(SYNTH_VT)" $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1)
+	grep "FLOW-040" $(ECO_SYNTH_DIR)/synth.log
 
 # the same with slice and tile control kept apart, which the patch's gates come from
 $(ECO_SOURCE): $(ECO_SRC)/.done tools/synth.tcl tools/synth_eco_source.tcl $(SYNTH_SDC)
