@@ -24,7 +24,7 @@ ECO_RUN = mkdir -p $(ECO_PNR_DIR)/logs && \
 	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(ECO_PNR_DIR)/logs/$(2).log $(FLOW_SCRIPTS)/$(3)
 
-.PHONY: eco-sources eco-synth eco-patch eco-final eco-timing eco-layout-image
+.PHONY: eco-sources eco-synth eco-patch eco-final eco-timing eco-paths eco-layout-image
 
 # the changed RTL and testbench, patched into a copy of the release 1.0 sources
 $(ECO_SRC)/.done: eco/rtl.patch eco/tb.patch $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
@@ -104,6 +104,16 @@ $(ECO_PNR_DIR)/reports/%.rpt: $(ECO_PNR_DIR)/final.spef $(STAGE_DEPS) $(FLOW_SCR
 	mkdir -p $(ECO_PNR_DIR)/reports
 	IN_DB=$(ECO_PNR_DIR)/final.odb SPEF_FILE=$< VIEW=$* REPORT_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init \
 	-no_splash -exit -log $(ECO_PNR_DIR)/logs/timing_$*.log $(FLOW_SCRIPTS)/timing_report.tcl
+
+# worst setup and hold through every cell that the ECO added
+$(ECO_PNR_DIR)/reports/eco_paths.rpt: $(ECO_PNR_DIR)/final.odb $(FLOW_SCRIPTS)/eco_paths.tcl scripts/eco_frozen.py
+	mkdir -p $(ECO_PNR_DIR)/reports
+	$(PYTHON) scripts/eco_frozen.py added --start $(ECO_START_DEF) --final $(ECO_PNR_DIR)/final.def \
+	  > $(ECO_PNR_DIR)/added_cells.txt
+	IN_DB=$< ECO_CELLS_FILE=$(ECO_PNR_DIR)/added_cells.txt REPORT_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) \
+	  -no_init -no_splash -exit -log $(ECO_PNR_DIR)/logs/eco_paths.log $(FLOW_SCRIPTS)/eco_paths.tcl
+
+eco-paths: $(ECO_PNR_DIR)/reports/eco_paths.rpt
 
 eco-final: $(ECO_PNR_DIR)/final.odb $(ECO_PNR_DIR)/final.gds $(ECO_PNR_DIR)/final.lef
 eco-timing: $(foreach view,$(TIMING_VIEWS),$(ECO_PNR_DIR)/reports/$(view).rpt)
