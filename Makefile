@@ -14,7 +14,7 @@ include tools/lockstep.mk
 include tools/eco.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 eco-checks eco-proofs views views-check views-doc clean
+	signoff-1.0 signoff-1.1 eco-checks eco-proofs eco-views eco-views-check eco-views-doc views views-check views-doc clean
 
 help:
 	@echo "make vectors      reference-model vectors for the testbench"
@@ -32,6 +32,7 @@ help:
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with the flow's reports"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
+	@echo "make eco-views, eco-views-check, eco-views-doc   the same for release 1.1, from the ECO layout"
 	@echo "make cell-kinds   placed cells of the final layout by kind"
 
 # test vectors
@@ -102,6 +103,19 @@ eco-frozen-check: $(ECO_PNR_DIR)/7_1_eco_patch.odb
 	$(PYTHON) scripts/eco_frozen.py compare --removed $(ECO_PNR_DIR)/7_1_removed_cells.txt \
 		--toml signoff/kyllini_sde_eco1.removed.toml
 
+# hand-off views of release 1.1, from the ECO layout, and the layout tables of doc/integration.rst from them
+ECO_VIEWS = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco1 \
+	-o $(ECO_PNR_DIR)/final.odb
+
+eco-views: eco-final
+	$(MAKE) views $(ECO_VIEWS)
+
+eco-views-check: eco-final eco-timing
+	$(MAKE) views-check $(ECO_VIEWS)
+
+eco-views-doc:
+	$(MAKE) views-doc $(ECO_VIEWS)
+
 # make proofs on the patched sources, in a tree whose rtl/ and tb/ are the patched copies; formal/ is copied too,
 # since its tasks reach the RTL and their run folders by relative paths
 ECO_PROOFS_TREE = $(ECO_DIR)/proofs
@@ -125,12 +139,13 @@ views: pnr-views
 # LEF and GDS in KLayout, netlist, SPEF, Liberty and SDC in OpenSTA, one session a corner and mode
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
+VIEWS_RECORD_NAME ?= kyllini_sde
 
 views-check: pnr-views pnr-timing
 	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
 		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --constraints constraints \
 		--modes $(VIEW_MODES) $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
-		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS)
+		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME)
 	$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS)
 
 # the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing

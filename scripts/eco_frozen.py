@@ -3,6 +3,7 @@
 
 write: turns the stage's list into the TOML file that the configuration includes.
 compare: fails when the committed TOML no longer names exactly the cells of the stage's list.
+added: lists the cells of the ECO's DEF that the start DEF does not have, fill left out.
 """
 
 import argparse
@@ -31,12 +32,35 @@ def read_toml(path):
     return sorted(re.findall(r'"([^"]+)"', found.group(1)))
 
 
+def components(path):
+    names = set()
+    inside = False
+    with open(path) as layout:
+        for line in layout:
+            if line.startswith("COMPONENTS"):
+                inside = True
+            elif line.startswith("END COMPONENTS"):
+                return names
+            elif inside and line.lstrip().startswith("- "):
+                words = line.split()
+                if not words[2].startswith("FILLER"):
+                    names.add(words[1].replace("\\", ""))
+    raise SystemExit(f"eco_frozen: {path} has no COMPONENTS section")
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("action", choices=["write", "compare"])
-    parser.add_argument("--removed", required=True)
-    parser.add_argument("--toml", required=True)
+    parser.add_argument("action", choices=["write", "compare", "added"])
+    parser.add_argument("--removed")
+    parser.add_argument("--toml")
+    parser.add_argument("--start", help="start DEF, for added")
+    parser.add_argument("--final", help="ECO DEF, for added")
     args = parser.parse_args()
+
+    if args.action == "added":
+        added = sorted(components(args.final) - components(args.start))
+        print("\n".join(added))
+        return 0
 
     cells = read_list(args.removed)
     if args.action == "write":

@@ -216,14 +216,14 @@ def read_report(path):
             "latency": parse_latency(section[1].splitlines(), path)}
 
 
-def read_signoff_record(path):
+def read_signoff_record(path, name):
     figures = {}
     for line in open(path):
         fields = line.strip().split(",")
-        if len(fields) == 3 and fields[1] in ("setup_slack_ns", "hold_slack_ns"):
+        if len(fields) == 3 and fields[0] == name and fields[1] in ("setup_slack_ns", "hold_slack_ns"):
             figures[fields[1]] = 1000 * float(fields[2])
     if len(figures) != 2:
-        raise CheckError(f"{path}: no setup_slack_ns and hold_slack_ns")
+        raise CheckError(f"{path}: no setup_slack_ns and hold_slack_ns of {name}")
     return figures
 
 
@@ -334,6 +334,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True)
     parser.add_argument("--top", required=True)
+    parser.add_argument("--record-name", default="kyllini_sde",
+                        help="configuration whose rows of runs/signoff.csv the views are compared with")
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--reports", required=True, help="the flow's timing reports")
@@ -440,7 +442,7 @@ def main():
         # The recorded sign-off run gives the worst setup (func at SS) and the worst hold (at FF). Only func is
         # compared, because with scan_en at 1 the static timer passes no clock edge through a clock gate, which
         # leaves the registers behind the gates untimed in shift.
-        signoff = read_signoff_record(os.path.join(args.runs, "signoff.csv"))
+        signoff = read_signoff_record(os.path.join(args.runs, "signoff.csv"), args.record_name)
         for check, key, mine in (("setup", "ss.func", flat["ss.func"]["worst"]["setup"]),
                                  ("hold", "ff.func", flat["ff.func"]["worst"]["hold"])):
             figure = signoff[f"{check}_slack_ns"]
