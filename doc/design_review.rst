@@ -122,3 +122,59 @@ run that covers the finding. A finding whose test or run has not passed yet is l
        periods) and the synchronized acknowledge is low. The APB side waits 4 ``pclk`` cycles after ``presetn`` in
        the same way.
      - ``status``
+
+Release 1.1 change
+------------------
+
+Release 1.1 changes slice and tile control so that a first guide beat inside another guide tile reaches its depth
+beat in 7 cycles (:doc:`plan`, Slice latency). The change was reviewed in the same way before it was written, by a
+reviewer who had only the requirements and these documents. The reviewer worked the rows of `Tiles and tags` and the
+guide rows of `Framing errors` in :doc:`interface` cycle by cycle, but not the pixel rows. Findings that the design
+already answers are kept with the reason, since the change description left those parts out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - A read of the old table's next cell is still pending when a first beat inside the tile is taken. Routed to
+       the next table in the cycle of the release, it reads a wrong address there, and the next table's first cell
+       comes a cycle later (8 cycles).
+     - high
+     - None needed. Every release that a guide beat causes also restarts the record fetch at cell 0, word 0, and
+       cancels the reads in flight. The release after the last cell of a table comes when no read of that table is
+       left. An assertion in slice holds that a read in the cycle of a release has address 0.
+     - ``framing``, ``tags`` (assertion in every run)
+   * - E2
+     - A first beat inside a tile whose tag is newer than the next table's (diff 1 to 7): both words of that table
+       are read before the compare, and the beat could leave stage 1 with a record of a table it does not belong to.
+     - high
+     - None needed. The compare is made in the cycle after the release, two cycles before the first word returns,
+       and a newer tag releases that table too and cancels both reads. The beat then waits for the following table.
+     - ``framing``, ``tags`` (depth beats compared with the model)
+   * - E3
+     - Data that returns after a table was released unused could be taken as the first cell of the next table.
+     - medium
+     - None needed. The release that follows a mismatch cancels the reads in flight. The release after the last
+       cell keeps them, since they belong to the next table.
+     - ``tags``
+   * - E4
+     - The documents said that a framing first beat releases "the old table", which is wrong when that table was
+       released early, when the beat is taken in the cycle of that early release, and when the tile is answered
+       invalid.
+     - low
+     - Slice releases a table only while the current tile holds it, and a release in the same cycle as the early
+       release is the same pulse. The text in :doc:`interface` now says so.
+     - ``framing``, ``tags``
+   * - E5
+     - :doc:`interface`, :doc:`plan` and :doc:`integration` still gave 8 cycles, and the wait of a first beat for
+       the first cell of its table was missing from the causes of ``lum_tready`` low.
+     - low
+     - Text changed in all three. The latency of a beat that waits for a table is given from the cycle in which the
+       table becomes ready.
+     - Review of the documents

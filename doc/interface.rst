@@ -225,7 +225,7 @@ and ``lum_tlast`` = 1 on the last. Beat k carries the luma of pixel (2 (k mod 12
 next pixel in bits 15:8. ``lum_tuser[4:1]`` is read only on the first beat.
 
 ``lum_tready`` is 0 during a core reset, while the depth output has no room for the beats in flight, and while a first
-beat waits for a result table. It never depends on ``dep_tready`` in the same cycle.
+beat waits for a result table or for the first cell of its table. It never depends on ``dep_tready`` in the same cycle.
 
 Between guide tiles, that is after the last beat of a tile and after a core reset, ``lum_tready`` rises only in the
 cycle after a beat has been presented, so every beat presented there is held for at least one cycle. Beats without
@@ -243,10 +243,14 @@ Depth stream
 Each accepted guide beat produces one depth beat, in order. ``dep_tdata[15:0]`` is the even pixel's disparity and
 ``dep_tdata[31:16]`` the odd pixel's, each an unsigned 12.4 number. ``dep_tuser[i]`` is the valid bit of pixel i, and an
 invalid pixel's disparity is 0. ``dep_tlast`` is 1 on the depth beat that answers the guide beat that closed the guide
-tile. In a guide stream without framing errors, each depth beat follows its guide beat by at most 7 cycles when
-``dep_tready`` is high, and this design takes 5. A first beat that arrives inside another guide tile is a framing error
-and is taken before its tag is compared. Its depth beat takes 8 cycles when its result table is ready, because slice
-releases the old table through a register, and otherwise waits until the table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
+tile. Latency counts the clock edges from the one at which a guide beat is taken to the one at which its depth beat is
+taken. With ``dep_tready`` high, each depth beat of a guide stream without framing errors follows its guide beat by 5
+cycles. A first beat that arrives inside another guide tile is a framing error and is taken before its tag is
+compared. If the guide tile that it ends still holds its result table, slice releases that table and reads the first
+cell of the next ready table in the following cycle, and the depth beat follows in 7 cycles. The same beat waits, with
+``lum_tready`` low, while no result table is ready, and its depth beat then follows 7 cycles after a table becomes
+ready, that is after decide has written the table's last word. Every other first beat, whatever its tag, is answered
+within 7 cycles when a table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
 ``dep_tvalid`` is 0 during a core reset.
 
 Tiles and tags

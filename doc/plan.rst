@@ -192,6 +192,18 @@ only the output register and the read side, never the entries.
 Slice releases a table as soon as the record of its last cell has been read, so the next table's first cell is
 fetched before the next guide tile starts.
 
+A first beat that arrives inside another guide tile (a framing error) ends that tile, and if the tile still holds its
+table, slice releases it. The release leaves slice through a register, which keeps the guide port's paths inside
+slice, so tile control shows the next table one cycle after the release and slice hides the old one for that cycle.
+Tile control routes a read that slice issues in that cycle to the table after the head (``read_pointer``, the head
+pointer exclusive-or the release), and tells slice whether that table is ready (``next_table_ready``). The first cell
+of the next table is then read in the cycle of the release, and the beat's depth beat follows in 7 cycles: the two
+words of the cell take 3 cycles to return, and the beat leaves stage 1 when the second word is one cycle away. The tag
+compare still waits until the next table is shown, which is before the first word returns. A compare that finds a
+newer tag (diff 1 to 7) releases that table as well and discards both reads in flight, so no depth beat is ever made
+from a table that the beat does not belong to. While no table is ready, the beat waits at stage 1 and its depth beat
+follows 7 cycles after a table becomes ready.
+
 Memories
 --------
 
@@ -468,3 +480,8 @@ of the sixth whole sign-off run showed untaken and a property check of the slice
 "Slice stage-1 skid entry"). The previous freeze was at commit b02c518. From then on an RTL change needs a reason from
 a report, a review finding or a failing test, and its commit names that reason. The outline above is derived from the
 netlist of the frozen RTL.
+
+Release 1.1 is a functional ECO on the layout of the frozen RTL. Its RTL change stands as a patch in ``eco/``, which
+``make`` applies to a copy of ``rtl/``, so that the frozen RTL and its layout can be rebuilt as they are. The reason
+is the slice latency of a first guide beat inside another guide tile (`Slice latency`_). The outline is not derived
+again: the ECO keeps the release 1.0 outline, pins and placement.

@@ -192,6 +192,26 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde.txt``
+   * - release 1.1 ECO, five patch attempts, flow
+     - 50,943 cells, trials before a4139f5
+     - ECO stages 7_1 and 7_2
+     - -310.4 to +30.9 ps
+     -
+     -
+     -
+     -
+     - 327.9 x 205.2 um
+     - ``eco1_patch.rst``
+   * - release 1.1 ECO, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` and the latency goal met)
+     - a4139f5
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.8 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_eco1.txt``, ``eco1_patch.rst``, ``mutants_survivors.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

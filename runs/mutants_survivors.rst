@@ -125,3 +125,35 @@ Not checked
 
 The proofs and the side-by-side benches use the RTL form of each mutant. The form of mutant 95 was read from the
 write enables of ``buffer_state[1]`` in the check's mutated netlist. No gate-level run was made for either mutant.
+
+Release 1.1
+-----------
+
+The release 1.1 sources (``make eco-sources``) were checked with the ECO's configuration in the whole recorded run
+(``runs/signoff_kyllini_sde_eco1.txt``): lines and branches 100 %, mutants 100 % (30 of 30) and control mutants 95 %
+(19 of 20). The only survivor is mutant 90 again, now at line 144 of the patched slice::
+
+    survivor 90 (control): build/eco/src/rtl/slice.sv:144: slice.head_record stuck at 1
+
+The patch adds no register and does not change the terms that read ``head_record``. Mutant 95 of release 1.0, the
+tile control condition, was drawn again, and the check's own analysis proved it equivalent this time. ``make eco-proofs`` runs the property checks and side-by-side benches above on the
+patched sources, in ``build/eco/proofs``: ``slice_rules`` proves the three ``head_record`` terms unchanged and the 12
+assertions of the patched slice, the new one included (a read in the cycle of a release is the first word of cell
+0), and the negative runs fail as expected. The side-by-side bench of mutant 90 matched the design at every output
+over eight seeds (331,021 to 1,065,081 cycles each), and the copy that must differ did.
+
+::
+
+    slice_hold                 DONE (PASS, rc=0)          1 s
+    slice_hold_no_wait         DONE (FAIL, rc=0)          1 s
+    slice_hold_no_match        DONE (FAIL, rc=0)          1 s
+    slice_rules                DONE (PASS, rc=0)          2 s
+    slice_rules_cover          DONE (PASS, rc=0)          1 s
+    slice_rules_off_cell       DONE (FAIL, rc=0)          1 s
+    splat_prove                DONE (PASS, rc=0)          1 s
+    splat_no_clear             DONE (FAIL, rc=0)          1 s
+    splat_done_idle            DONE (FAIL, rc=0)          1 s
+    PROOFS PASS
+
+Before this run the target printed ``no result`` for a task that left no log and still ended ``PROOFS PASS``. It now
+fails then (``formal/proofs.mk``).

@@ -14,3 +14,18 @@ kyllini_sde,setup_slack_ns,0.031635
 kyllini_sde,synth_cells,51092
 kyllini_sde,timed_endpoints,75890
 kyllini_sde,wire_length_um,810174
+kyllini_sde_eco1,bench_slice_latency,5
+kyllini_sde_eco1,bench_tile_cycles,16385
+kyllini_sde_eco1,cell_area_um2,10739.6
+kyllini_sde_eco1,core_area_um2,67282.6
+kyllini_sde_eco1,die_area_um2,70147.3
+kyllini_sde_eco1,excepted_endpoints,124
+kyllini_sde_eco1,exceptions,34
+kyllini_sde_eco1,hold_slack_ns,0.002768
+kyllini_sde_eco1,max_delays_ns,0.84
+kyllini_sde_eco1,period_ns,0.8417
+kyllini_sde_eco1,power_mw,84.9562
+kyllini_sde_eco1,setup_slack_ns,0.031634
+kyllini_sde_eco1,synth_cells,50943
+kyllini_sde_eco1,timed_endpoints,75890
+kyllini_sde_eco1,wire_length_um,810637

@@ -120,3 +120,19 @@ leaves out their ``set_max_delay`` bounds, and the views model ``func`` only.
 Not checked: the GDS against the sign-off DRC and LVS (sign-off's own checks) and chip-level use of the views. The
 hand-off SPEF is the flow's extraction. Sign-off's extraction of the layout of f2583f0, read once for comparison, had
 6% less total capacitance on the same nets, with a median difference of 13% per net.
+
+Release 1.1
+-----------
+
+``make eco-views eco-views-check eco-views-doc`` built the views of the ECO layout into ``build/eco/views`` and read
+them back against the recorded release 1.1 run (``--record-name kyllini_sde_eco1``): 35 items passed and 8 were
+noted, as for release 1.0. The first pass ended with ``doc/views`` differing from the new views, since it still held
+the release 1.0 tables; ``make eco-views-doc`` wrote them again. Against the recorded sign-off run::
+
+    PASS worst setup as in the recorded sign-off run, ss.func: views 31.038 ps, runs/signoff.csv 31.6 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 3.622 ps, runs/signoff.csv 2.8 ps
+    PASS views readback: 35 items passed, 8 noted
+
+The port timing moved by at most 0.6 ps from release 1.0, the clock arrivals by 0.8 ps and the insertion by 0.1 ps,
+and the pins and the outline not at all. The LEF abstract's header and pins are byte-identical to release 1.0's; its
+obstructions differ on M3 to M7 and the implant layers where the ECO placed cells and routed nets.

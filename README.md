@@ -6,64 +6,67 @@ cells, 8 luma bins), blurs it, decides a 12.4 sub-pixel disparity for each grid 
 pixels against a guide luma stream. It is one flat hard macro on ASAP7, `kyllini_sde`, with 59,000 placed standard
 cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die holds four instances.
 
-<img src="runs/kyllini_sde_layout.png" width="480" alt="Routed layout: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
+<img src="runs/kyllini_sde_eco1_layout.png" width="480" alt="Routed layout of release 1.1: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: release 1.0, signed off.** Release 1.0 is commit ef73bbd. `make signoff SIGNOFF_ARGS=--release` on a
-clean clone of it, with an empty build folder, rebuilt the layout byte for byte and ended SIGNOFF PASS under the
-release bars: 29 checks passed in `func` and `shift` at every corner, with the locked limits and the recorded
-figures compared and the outline goal met, and the project's own checks passed on the same layout. The RTL is
-frozen at commit 2efbac3 (`doc/plan.rst`, RTL freeze), which removed a slice entry that could never load.
-`signoff/pending` holds no open item.
+**Status: release 1.1, signed off; release 1.0 stays buildable and signed off.** Release 1.1 is an ECO on the routed
+layout of release 1.0. Its change is a patch in `eco/`, applied by `make` to a copy of the release 1.0 sources, and a
+scripted stage on the release 1.0 database (`tools/eco.mk`, `flow/scripts/eco_patch.tcl`), which checks the start
+database against `runs/release_1.0_final_def.sha256` first. The whole run
+`signoff run signoff/kyllini_sde_eco1.toml --record` on the ECO layout ended SIGNOFF PASS, with `frozen` (ports,
+pins, pin order, outline, placement and clock tree of release 1.0), `lock`, `goals`, `equiv` and `rtl` passing and
+the project's own checks passing on the same layout (`runs/signoff_kyllini_sde_eco1.txt`). `rtl/` and `tb/` are the
+frozen release 1.0 sources, locked with the limits. `signoff/pending` holds no open item.
+
+Release 1.0 is commit ef73bbd; its integration notes and readback record landed later, in commits 7a7226b to
+37a9f53. It misses one requirement. A first guide beat that arrives inside another guide tile takes 8 cycles to its
+depth beat when its result table is ready, one more than the 7 that the stitcher allows, because slice releases the
+old table through a register and reads the next table a cycle later. Its testbench did not catch this: it compared the
+latency less one with the limit, while its figure counts the whole latency, so a normal beat could have taken 6 and
+a first beat 8 without a failure. Release 1.1 mends both.
 
 ## Targets and results
 
-Figures are from the layout of commit 34ff00c, which commit ef73bbd and later commits leave unchanged, laid out with
-`make synth pnr-final` at 8 threads. They come from the whole sign-off run
-`signoff run signoff/kyllini_sde.toml --record` on that layout (`runs/signoff.csv`, `runs/signoff_kyllini_sde.txt`),
-from `make checks` and `make cell-kinds` on its final database, and from the flow's logs (`runs/route_summary.txt`).
-Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
+Figures are from the release 1.1 layout, built by `make eco-final` from the release 1.0 layout of commit 34ff00c
+(which `make pnr-final` rebuilds byte for byte at every later commit). They come from the whole sign-off run
+`signoff run signoff/kyllini_sde_eco1.toml --record` on that layout (`runs/signoff.csv`,
+`runs/signoff_kyllini_sde_eco1.txt`), from `make eco-checks` on its final database, and from the ECO stages' logs
+(`runs/eco1_patch.rst`). Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop,
+leakage) are estimates. The release 1.0 figures are in `runs/signoff_kyllini_sde.txt`.
 
 | Target | Required | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +31.6 ps (`splat_accumulate.increment_first` to `run_sums[1099]`), TT +126.0 ps, FF +166.0 ps | sign-off `slack` |
-| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +2.6 ps (FF, `scan_in[10]` to the first flop of its chain), +23.7 ps (SS) | sign-off `slack` |
-| Scan shift, 200 MHz | slack >= 0 | setup +600.4 ps, hold +2.6 ps | sign-off `slack` |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +31.6 ps (`splat_accumulate.increment_first` to `run_sums[1099]`, as in release 1.0), TT +127.1 ps, FF +166.2 ps; +31.3 ps in the flow through the ECO's cells | sign-off `slack`, `make eco-paths` |
+| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +2.8 ps (FF, `scan_in[10]` to the first flop of its chain), +23.5 ps (SS) | sign-off `slack` |
+| Scan shift, 200 MHz | slack >= 0 | setup +600.4 ps, hold +2.8 ps | sign-off `slack` |
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
-| Slice latency without backpressure | at most 7 cycles | 5 | bench `workload`, FIGURE slice_latency |
-| Standard cells | about 50,000 (estimate) | 51,092 synthesized; 59,046 placed: 32,836 logic, 17,833 scan flops, 918 clock tree, 2,186 hold buffers, 5,273 repair buffers | sign-off `size`, `placement`; `make cell-kinds` |
-| Outline | 1.6:1 at 52% starting utilization | core 327.888 x 205.2 um (1.598:1), die 334.8 x 209.52 um (1.598:1, 70,147 um2, goal at most 71,640 um2); 52.5% at the floorplan, 53.8% final | `flow/outline.tcl`, `make check-utilization`, sign-off `placement`, `goals` |
+| Slice latency without backpressure | at most 7 cycles | 5 for every beat of a well-formed stream; 7 at most over all 11 runs, for first beats inside another tile or releasing a table | bench, FIGURE slice_latency of every run (`bench_max_slice_latency`) |
+| Standard cells | about 50,000 (estimate) | 50,943 synthesized; 59,060 placed (release 1.0 59,046, the ECO added 19 and removed 5) | sign-off `size`, `placement`, `frozen` |
+| Outline | 1.6:1 at 52% starting utilization | core 327.888 x 205.2 um (1.598:1), die 334.8 x 209.52 um (1.598:1, 70,147 um2, goal at most 71,640 um2), unchanged from release 1.0; 53.8% final | sign-off `placement`, `frozen`, `goals` |
 | Static IR drop per rail, TT | at most 3% | VDD 1.75% (12.2 mV), VSS 1.53% (10.7 mV) | sign-off `ir` (estimate) |
-| SLVT share by cell count | at most 35% | 2.9% (1,683 cells) | `make check-vt` on the final DEF |
-| RVT share by cell count | at least 30% | 93.7% (55,322 cells) | `make check-vt` on the final DEF |
-| TT leakage before and after recovery | reported | cells 0.0568 mW before, 0.0353 mW after; with the macros 1.3458 and 1.3243 mW | flow leakage stages, `make check-leakage` (estimate) |
-| Clock skew and insertion delay | skew at the port registers within 5% of the period | 9.1 ps from the mean (clk), 1.0 ps (pclk), own script; sign-off port skew 10.9 ps (limit 42.1), register skew 35.1 ps, insertion 242 ps at SS | `make check-port-skew`, sign-off `clocks` |
-| Reserved M7 tracks | one third, no block shape | 31 bands over 32.7% of the core width, 0 of 50,756 M7 shapes on them, abstract open | `make check-m7-bands` |
-| Scan | full scan, 16 chains | 17,833 scan flops on 16 chains (92 to 1,183 long), 103 links between clock gates, 179 scan hold buffers; every chain shifts | `make check-scan`, flow log |
-| Reset | no control output unknown after reset | 7 of 7 known from the first reset cycle, RTL and netlist | `make check-reset` |
-| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 100% of lines and branches; mutants 100% (30 of 30) and 90% (18 of 20 control) caught, both survivors proved equivalent | sign-off `bench`, `gatesim`, `coverage`, `mutants`; `make proofs` |
-| Routing | M1 to M7, no violation | 0 router violations, no open or short; 810 mm of wire | sign-off `routing` |
-| DRC and LVS | no class beyond a stock block's | DRC pass (148,721 markers in 14 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
+| SLVT share by cell count | at most 35% | 2.9% (1,691 cells) | `make eco-checks` (`check-vt`) |
+| RVT share by cell count | at least 30% | 93.7% (55,327 cells) | `make eco-checks` (`check-vt`) |
+| TT leakage before and after recovery | reported | cells 0.0568 mW before and 0.0353 mW after recovery in release 1.0, 0.0354 mW after the ECO, which has no recovery stage of its own; with the macros 1.3244 mW | release 1.0 flow leakage stages, `make eco-checks` (estimate) |
+| Clock skew and insertion delay | skew at the port registers within 5% of the period | 9.1 ps from the mean (clk), 1.0 ps (pclk), own script; sign-off port skew 10.9 ps (limit 42.1), register skew 35.1 ps, insertion 242 ps at SS; clock tree unchanged | `make eco-checks` (`check-port-skew`), sign-off `clocks`, `frozen` |
+| Reserved M7 tracks | one third, no block shape | 31 bands over 32.7% of the core width, 0 of 50,813 M7 shapes on them, abstract open | `make eco-checks` (`check-m7-bands`) |
+| Scan | full scan, 16 chains | 17,833 scan flops on 16 chains (92 to 1,183 long), as in release 1.0; every chain shifts | `make eco-checks` (`check-scan`) |
+| Reset | no control output unknown after reset | 7 of 7 known, RTL and netlist | `make eco-checks` (`check-reset`) |
+| Function | bit-exact against the model | 11 bench runs pass on RTL and netlists; coverage 100% of lines and branches; mutants 100% (30 of 30) and 95% (19 of 20 control), the survivor proved equivalent | sign-off `bench`, `gatesim`, `coverage`, `mutants`; `make eco-proofs` |
+| ECO | change only what the patch needs | 19 cells added, 5 removed, none resized or moved, 64 nets routed again; ports, pins, pin order, outline, placement and clock tree of release 1.0 kept | sign-off `frozen` |
+| Routing | M1 to M7, no violation | 0 router violations, no open or short; 811 mm of wire | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | DRC pass (148,755 markers in 14 rules that stock blocks break too); LVS pass | sign-off `drc`, `lvs` |
 | Power at the workload | reported | 85.0 mW (SRAM macros 51.7, clock 6.7, leakage 1.3) | sign-off `power` (estimate) |
-
-The requirements estimate about 50,000 placed cells. The measured figure is 59,046 placed cells of 51,092
-synthesized, and the estimate is corrected to it. Scan flops, the clock tree and the hold and repair buffers add
-the difference. Stitching the scan chains by clock gate took the hold buffers from 7,294 (4,722 on scan paths) to
-2,186 (179), which is most of the drop from the 64,131 placed cells of the previous layout
-(`runs/scan_hold_buffers.rst`).
 
 ## Open items
 
-- Two control mutants survive the mutation check: `slice.head_record` stuck at 1 (`rtl/slice.sv`, line 142) and
-  the condition that marks a tile buffer full after splat stuck at 0 (`rtl/tile_control.sv`, line 146). The check
-  passes at 90% of control mutants. `make proofs` proves both equivalent to the design by property checks, so no
-  bench case can catch them. The proofs assume the AXI4-Stream rule that a guide beat not taken stays on the bus,
-  and they leave out that every started tile ends its splat, a liveness property that neither mutant depends on
-  (`runs/mutants_survivors.rst`, `formal/README.rst`).
-- Hold at FF has 2.6 ps of slack, on the path from `scan_in[10]` to the first flop of its chain. It is met, with
+- One control mutant survives the mutation check: `slice.head_record` stuck at 1. The check passes at 95% of
+  control mutants. `make eco-proofs` proves it equivalent to the release 1.1 design by a property check of slice,
+  which assumes the AXI4-Stream rule that a guide beat not taken stays on the bus (`runs/mutants_survivors.rst`,
+  `formal/README.rst`).
+- Hold at FF has 2.8 ps of slack, on the path from `scan_in[10]` to the first flop of its chain. It is met, with
   the 8 ps uncertainty counted.
-- A first guide beat that arrives inside another guide tile (a framing error) takes 8 cycles to its depth beat, and
-  waits for its table when that table is not ready. Every beat of a well-formed guide stream takes 5. This is stated
-  in `doc/interface.rst`.
+- A first guide beat taken inside another guide tile while no result table is ready waits for a table, and its depth
+  beat follows 7 cycles after the table is ready (`doc/interface.rst`). The testbench holds such a beat to a bound
+  derived from the plan's stage times, with a margin of 512 cycles that the plan does not give.
 - The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
   LVS take them as black boxes under their LEF. The sign-off DRC deck ran on 143 of the die's 714 windows.
 - The hand-off SPEF is the flow's extraction, which differs from sign-off's by 6% in total capacitance, and the
@@ -79,12 +82,14 @@ Everything that names the synthesis, layout, simulation or equivalence tool stan
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test: installs pytest and runs `make ci` |
-| `make ci` | model tests; `signoff run signoff/kyllini_sde.toml --only lock,design,bench,coverage,mutants`; synthesis; equivalence of the netlist with the RTL; floorplan, power grid, scan and placement; the placement gate; `signoff run --early` on the placed DEF; the floorplan and scan check |
+| `make ci` | model tests; `signoff run signoff/kyllini_sde.toml --only lock,design,bench,coverage,mutants`; the same on the patched sources with `signoff/kyllini_sde_eco1.toml` (`make eco-bench`); synthesis; equivalence of the netlist with the RTL; floorplan, power grid, scan and placement; the placement gate; `signoff run --early` on the placed DEF; the floorplan and scan check |
 | `make vectors` | stimulus and expected depth from the reference model, into `build/vectors` |
-| `make signoff` | every result from a clean checkout to GDS, then the sign-off command and the project's own checks; fails unless the verdict is SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS=--release` for the release run) |
-| `make views` | GDS, LEF abstract, netlist, SPEF, plain SDC by mode and corner, and one Liberty view per corner, into `build/views` |
-| `make views-check`, `make views-doc` | every view read back in fresh sessions and compared with the flow's reports and the recorded sign-off run; the layout tables of `doc/integration.rst` |
-| `make proofs` | property checks of slice and of the splat path, and side-by-side runs of the two surviving mutants (outside CI) |
+| `make signoff` | release 1.0 from a clean checkout to GDS, then release 1.1 by the ECO on that layout, each followed by the sign-off command and the project's own checks; fails unless both verdicts are SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS=--release` for the release run; `make signoff-1.0` and `make signoff-1.1` run one each) |
+| `make eco-sources`, `make eco-synth`, `make eco-final` | release 1.1: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, its syntheses, and the ECO stages on the release 1.0 layout into `build/eco/pnr` |
+| `make eco-checks`, `make eco-paths`, `make eco-frozen-check` | the own checks on the ECO layout; the slack through every added cell; the removed cells against `signoff/kyllini_sde_eco1.removed.toml` |
+| `make views` | GDS, LEF abstract, netlist, SPEF, plain SDC by mode and corner, and one Liberty view per corner, into `build/views`; `make eco-views` writes those of release 1.1 into `build/eco/views` |
+| `make views-check`, `make views-doc` | every view read back in fresh sessions and compared with the flow's reports and the recorded sign-off run; the layout tables of `doc/integration.rst` (`make eco-views-check`, `make eco-views-doc` for release 1.1) |
+| `make proofs`, `make eco-proofs` | property checks of slice and of the splat path, and side-by-side runs of the surviving mutants, on release 1.0 and on release 1.1 (outside CI) |
 | `make cell-kinds` | placed cells of the final layout by kind |
 | `make checks` | scan shift simulation, four-state reset simulation, Vt shares, leakage, utilization, port skew, M7 bands |
 
@@ -98,13 +103,14 @@ Everything that names the synthesis, layout, simulation or equivalence tool stan
 | `doc/interface.rst` | ports, streams, framing, tags, registers, resets and the outcome wherever requests meet |
 | `doc/design_review.rst` | the review findings and the test or run that covers each |
 | `doc/integration.rst` | outline, pins, supplies, reserved M7 bands, clocks, scan, port budgets and the hand-off views, for the chip |
-| `rtl/` | the RTL, one module per file |
-| `tb/` | the top-level testbench, the SRAM behavioural models, the scan and reset simulations' benches |
+| `rtl/` | the RTL of release 1.0, one module per file, locked |
+| `tb/` | the top-level testbench of release 1.0, the SRAM behavioural models, the scan and reset simulations' benches, locked |
+| `eco/` | release 1.1: the RTL and testbench patches, the design description of the patched sources and the ECO's settings |
 | `model/`, `tests/` | the bit-exact reference model, its tests, and the bench cases and bad inputs of the checks |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | layout settings and scripts by stage |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `scripts/` | the project's own checks, and the netlist comparison that gives the ECO its patch |
+| `signoff/` | sign-off configurations of release 1.0 and release 1.1, locked limits and open items |
 | `runs/` | run records, report excerpts and layout pictures |
 | `formal/` | property checks and their harnesses (`formal/README.rst`) |
 | `tools/` | tool rules and scripts, and which tool runs each step |
