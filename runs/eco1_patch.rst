@@ -8,6 +8,11 @@ change goes into the routed release 1.0 database by the stages of ``tools/eco.mk
 The patch comes from ``scripts/eco_diff.py``. Every figure below is from the flow's own timer on the extracted layout,
 with the guide inputs at their 460 ps budget as sign-off times them, unless it says sign-off.
 
+The start check was tried once on another database, the release 1.0 stage ``6_2_eco``, and stopped the stage::
+
+    Error: eco_patch.tcl, 22 eco: the start database is not the recorded release layout (DEF sha256 9d683acc...,
+    recorded 6ca98182...)
+
 Finding the change
 ------------------
 
@@ -79,7 +84,8 @@ The patch (``build/eco/patch.txt``, from ``make eco-patch``) drives three nets o
   ``slice_pointer_delay[0]``);
 - ``_055423_``, the next state of ``request_half``, from an inverter and an OA21.
 
-Tile control gains an AO33 for ``next_table_ready``. Four of the reused nets have under 150 ps of slack and new loads
+Tile control gains an AO33 for ``next_table_ready``. The patch adds and removes no register, so no scan chain is
+stitched again and the clock tree gets no new leaf; ``frozen`` holds the clock tree to release 1.0's. Four of the reused nets have under 150 ps of slack and new loads
 20 um or more away, and got a buffer beside their driver. The five gates that drove the replaced nets were swept.
 Stage 7_2 added ten buffers on the patched nets. Sign-off's ``frozen`` check of the whole run:
 
