@@ -212,6 +212,17 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_eco1.txt``, ``eco1_patch.rst``, ``mutants_survivors.rst``
+   * - release 1.1 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, both releases (SIGNOFF PASS
+       twice, record compared)
+     - 1d07789
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.8 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_eco1.txt``, ``signoff_kyllini_sde.txt``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -134,8 +134,8 @@ workload run, so its worst over all runs was never reported. The release 1.1 ben
 framing and status runs at 8 cycles; on the release 1.1 RTL every run passes and the worst is 7.
 
 The stages were run at 8 threads only. A second run of ``make eco-synth eco-final`` from the same sources gave
-byte-identical netlists and patch, and the same cells added, removed and slack; its final DEF was not compared with
-the first one's.
+byte-identical netlists and patch, and the release run on a clean clone of commit 1d07789 gave the same patch and a
+final DEF byte-identical to the recorded run's.
 
 Testbench of release 1.1
 ------------------------

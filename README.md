@@ -8,7 +8,11 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 
 <img src="runs/kyllini_sde_eco1_layout.png" width="480" alt="Routed layout of release 1.1: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: release 1.1, signed off; release 1.0 stays buildable and signed off.** Release 1.1 is an ECO on the routed
+**Status: release 1.1, signed off; release 1.0 stays buildable and signed off.** Release 1.1 is commit 1d07789.
+`make signoff SIGNOFF_ARGS=--release` on a clean clone of it, beside the lock and with an empty build folder and
+HOME, rebuilt release 1.0 byte for byte, ended SIGNOFF PASS for it (29 checks), rebuilt the release 1.1 layout byte
+for byte and ended SIGNOFF PASS for it under the release bars (30 checks, with `frozen`, `lock`, `goals` and the
+recorded figures compared), with every own check passing on both layouts. Release 1.1 is an ECO on the routed
 layout of release 1.0. Its change is a patch in `eco/`, applied by `make` to a copy of the release 1.0 sources, and a
 scripted stage on the release 1.0 database (`tools/eco.mk`, `flow/scripts/eco_patch.tcl`), which checks the start
 database against `runs/release_1.0_final_def.sha256` first. The whole run
@@ -26,8 +30,8 @@ a first beat 8 without a failure. Release 1.1 mends both.
 
 ## Targets and results
 
-Figures are from the release 1.1 layout, built by `make eco-final` from the release 1.0 layout of commit 34ff00c
-(which `make pnr-final` rebuilds byte for byte at every later commit). They come from the whole sign-off run
+Figures are from the release 1.1 layout, built by `make eco-final` from the release 1.0 layout of commit 34ff00c,
+which `make pnr-final` rebuilt byte for byte here and which the ECO checks by its checksum before it starts. They come from the whole sign-off run
 `signoff run signoff/kyllini_sde_eco1.toml --record` on that layout (`runs/signoff.csv`,
 `runs/signoff_kyllini_sde_eco1.txt`), from `make eco-checks` on its final database, and from the ECO stages' logs
 (`runs/eco1_patch.rst`). Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop,
