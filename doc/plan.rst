@@ -481,7 +481,7 @@ of the sixth whole sign-off run showed untaken and a property check of the slice
 a report, a review finding or a failing test, and its commit names that reason. The outline above is derived from the
 netlist of the frozen RTL.
 
-Release 1.1 is a functional ECO on the layout of the frozen RTL. Its RTL change stands as a patch in ``eco/``, which
+Release 1.1 (commit 1d07789) is a functional ECO on the layout of the frozen RTL. Its RTL change stands as a patch in ``eco/``, which
 ``make`` applies to a copy of ``rtl/``, so that the frozen RTL and its layout can be rebuilt as they are. The reason
 is the slice latency of a first guide beat inside another guide tile (`Slice latency`_). The outline is not derived
 again: the ECO keeps the release 1.0 outline, pins and placement.

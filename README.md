@@ -31,7 +31,9 @@ a first beat 8 without a failure. Release 1.1 mends both.
 ## Targets and results
 
 Figures are from the release 1.1 layout, built by `make eco-final` from the release 1.0 layout of commit 34ff00c,
-which `make pnr-final` rebuilt byte for byte here and which the ECO checks by its checksum before it starts. They come from the whole sign-off run
+which `make pnr-final` rebuilt byte for byte here and which the ECO checks by its checksum before it starts. The
+layout was made and recorded with the sources of commit a4139f5, and the release run of commit 1d07789 rebuilt it with
+a byte-identical final DEF. The figures come from the whole sign-off run
 `signoff run signoff/kyllini_sde_eco1.toml --record` on that layout (`runs/signoff.csv`,
 `runs/signoff_kyllini_sde_eco1.txt`), from `make eco-checks` on its final database, and from the ECO stages' logs
 (`runs/eco1_patch.rst`). Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop,
