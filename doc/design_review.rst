@@ -127,10 +127,10 @@ Release 1.1 change
 ------------------
 
 Release 1.1 changes slice and tile control so that a first guide beat inside another guide tile reaches its depth
-beat in 7 cycles (:doc:`plan`, Slice latency). The change was reviewed in the same way before it was written, by a
-reviewer who had only the requirements and these documents. The reviewer worked the rows of `Tiles and tags` and the
-guide rows of `Framing errors` in :doc:`interface` cycle by cycle, but not the pixel rows. Findings that the design
-already answers are kept with the reason, since the change description left those parts out.
+beat in 7 cycles (:doc:`plan`, section "Slice latency"). The change was reviewed in the same way before it was
+written, from the requirements and these documents alone. The review worked every row of the tables "Tiles and tags"
+and the guide rows of "Framing errors" in :doc:`interface` cycle by cycle, but not the pixel rows. Findings that the
+design already answers are kept with the reason, since the description of the change left those parts out.
 
 .. list-table::
    :header-rows: 1
