@@ -112,12 +112,22 @@ ARRIVALS_DIR  = $(PNR_DIR)/arrivals
 PYTHON       ?= python3
 
 # The platform's extraction rules hold one RC model, and the corners differ in their cells only, so one SPEF
-# serves SS, TT and FF. extract.tcl stops on rules of more than one model.
+# serves SS, TT and FF. The hand-off SPEF comes from OpenROAD's extractor, since laypnr's reads 6% more
+# capacitance from the same rules and layout (runs/handoff_spef.rst). Each mode and corner gets a Liberty view.
 VIEW_FILES    = $(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .v .spef) \
-	$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib \
-	$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(mode).sdc))
+	$(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(mode).lib \
+	$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).$(mode).sdc))
 
-$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef .spef): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(PNR_DIR)/final.%
+$(addprefix $(VIEWS_DIR)/$(DESIGN_NAME),.gds .lef): $(VIEWS_DIR)/$(DESIGN_NAME).%: $(PNR_DIR)/final.%
+	mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+$(PNR_DIR)/handoff.spef: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/extract_handoff.tcl
+	mkdir -p $(PNR_DIR)/logs
+	DEF_FILE=$(PNR_DIR)/final.def SPEF_FILE=$@ $(OPENROAD) -threads 1 -no_init -no_splash -exit \
+	-log $(PNR_DIR)/logs/extract_handoff.log $(FLOW_SCRIPTS)/extract_handoff.tcl
+
+$(VIEWS_DIR)/$(DESIGN_NAME).spef: $(PNR_DIR)/handoff.spef
 	mkdir -p $(VIEWS_DIR)
 	cp $< $@
 
@@ -126,45 +136,58 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_netlist.log $(FLOW_SCRIPTS)/netlist.tcl
 
-# Clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's own SDC.
-# It is measured by OpenSTA, the timer of sign-off, on the netlist and SPEF views: laypnr's timer picks other
-# reference registers, up to 3.7 ps apart in shift.
+# The hand-off constraints of each mode are its source SDC, except that shift leaves scan_en free
+# (constraints/kyllini_sde.shift.handoff.sdc gives the reason).
+HANDOFF_FREED_shift    = scan_en
+HANDOFF_SDC_ARGS_func  =
+HANDOFF_SDC_ARGS_shift = $(foreach port,$(HANDOFF_FREED_shift),--release $(port)) \
+	--extra constraints/$(DESIGN_NAME).shift.handoff.sdc
+HANDOFF_SDC_INPUTS     = constraints/$(DESIGN_NAME).%.sdc $(wildcard constraints/$(DESIGN_NAME).*.handoff.sdc) scripts/plain_sdc.py
+
+$(PNR_DIR)/views/$(DESIGN_NAME).%.source.sdc: $(HANDOFF_SDC_INPUTS)
+	mkdir -p $(PNR_DIR)/views
+	$(PYTHON) scripts/plain_sdc.py --sdc $< $(HANDOFF_SDC_ARGS_$*) --mode $* --source-out $@
+
+# Clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's hand-off
+# source SDC. It is measured by OpenSTA, the timer of sign-off, on the netlist and SPEF views: laypnr's timer picks
+# other reference registers, up to 3.7 ps apart in shift.
 STA ?= sta
 view_corner = $(basename $(1))
 view_mode = $(patsubst .%,%,$(suffix $(1)))
 
 $(ARRIVALS_DIR)/%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME).spef $(FLOW_SCRIPTS)/clock_arrivals.tcl \
-		$(foreach mode,$(VIEW_MODES),constraints/$(DESIGN_NAME).$(mode).sdc)
+		$(foreach mode,$(VIEW_MODES),$(PNR_DIR)/views/$(DESIGN_NAME).$(mode).source.sdc)
 	mkdir -p $(ARRIVALS_DIR) $(PNR_DIR)/logs
-	VIEW_NETLIST=$< SPEF_FILE=$(word 2,$^) SOURCE_SDC=constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
+	VIEW_NETLIST=$< SPEF_FILE=$(word 2,$^) SOURCE_SDC=$(PNR_DIR)/views/$(DESIGN_NAME).$(call view_mode,$*).source.sdc \
 	VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(call view_corner,$*) \
 	VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(call view_corner,$*))" ARRIVALS_FILE=$@ \
 	$(STA) -no_init -no_splash -exit -threads $(NUM_CORES) $(FLOW_SCRIPTS)/clock_arrivals.tcl \
 	> $(PNR_DIR)/logs/arrivals_$*.log 2>&1 || { echo "FAIL views: clock arrivals $*, see $(PNR_DIR)/logs/arrivals_$*.log"; exit 1; }
 
 # plain SDC of each mode and corner, the port budgets counted from the measured arrival
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py $(wildcard constraints/$(DESIGN_NAME).*.sdc)
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/plain_sdc.py --sdc constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc --arrivals $< \
-	--mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@
+	$(PYTHON) scripts/plain_sdc.py --sdc constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
+	$(HANDOFF_SDC_ARGS_$(call view_mode,$*)) --arrivals $< --mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@
 
 # write_timing_model counts an input's driving cell into every arc, so the
-# Liberty views are written from a copy of the func SDC without it
-$(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_%.func.sdc
+# Liberty views are written from a copy of the plain SDC without it
+$(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc: $(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc
 	mkdir -p $(PNR_DIR)/views
 	grep -v '^set_driving_cell ' $< > $@
 	@if grep -n set_driving_cell $@; then echo "FAIL views: set_driving_cell left in $@"; rm $@; exit 1; fi
 
-# one session a corner
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/final.spef $(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc \
+# one session a corner and mode
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.lib: $(PNR_DIR)/handoff.spef $(PNR_DIR)/views/$(DESIGN_NAME)_%.view.sdc \
 		$(FLOW_SCRIPTS)/timing_view.tcl
 	mkdir -p $(VIEWS_DIR) $(PNR_DIR)/logs
-	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW_SDC=$(word 2,$^) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" \
-	VIEW_LIBRARY=$(DESIGN_NAME)_$* VIEW_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
+	IN_DB=$(PNR_DIR)/final.odb SPEF_FILE=$< VIEW_SDC=$(word 2,$^) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$(call view_corner,$*))" \
+	VIEW_LIBRARY=$(DESIGN_NAME)_$(subst .,_,$*) VIEW_FILE=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_$*.log $(FLOW_SCRIPTS)/timing_view.tcl
 
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/$(DESIGN_NAME)_$(corner).view.sdc \
-	$(foreach mode,$(VIEW_MODES),$(ARRIVALS_DIR)/$(corner).$(mode).tsv))
+.SECONDARY: $(PNR_DIR)/handoff.spef $(foreach mode,$(VIEW_MODES),$(PNR_DIR)/views/$(DESIGN_NAME).$(mode).source.sdc \
+	$(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/views/$(DESIGN_NAME)_$(corner).$(mode).view.sdc \
+	$(ARRIVALS_DIR)/$(corner).$(mode).tsv))
 
 pnr-floorplan: $(PNR_DIR)/2_4_scan_swap.odb
 pnr-place: $(PNR_DIR)/3_3_detail_place.odb
