@@ -14,7 +14,8 @@ include tools/lockstep.mk
 include tools/eco.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 eco-checks eco-proofs eco-views eco-views-check eco-views-doc views views-check views-doc clean
+	signoff-1.0 signoff-1.1 eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
+	views-spef clean
 
 help:
 	@echo "make vectors      reference-model vectors for the testbench"
@@ -30,9 +31,10 @@ help:
 	@echo "make eco-final    release 1.1: the ECO on the release 1.0 layout, to build/eco/pnr"
 	@echo "make signoff      release 1.0 and then release 1.1 from RTL to GDS, each with the sign-off command"
 	@echo "make views        hand-off views of the final layout to build/views"
-	@echo "make views-check  every view read back in fresh sessions and compared with the flow's reports"
+	@echo "make views-check  every view read back in fresh sessions and compared with sign-off's recorded slack"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
-	@echo "make eco-views, eco-views-check, eco-views-doc   the same for release 1.1, from the ECO layout"
+	@echo "make views-spef   the hand-off SPEF against a sign-off run's extraction of the same layout"
+	@echo "make eco-views, eco-views-check, eco-views-doc, eco-views-spef   the same for release 1.1, from the ECO layout"
 	@echo "make cell-kinds   placed cells of the final layout by kind"
 
 # test vectors
@@ -104,7 +106,8 @@ eco-frozen-check: $(ECO_PNR_DIR)/7_1_eco_patch.odb
 		--toml signoff/kyllini_sde_eco1.removed.toml
 
 # hand-off views of release 1.1, from the ECO layout, and the layout tables of doc/integration.rst from them
-ECO_VIEWS = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco1 \
+# doc/ describes the release 1.1 layout, so only its readback compares the tables of doc/views
+ECO_VIEWS = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco1 VIEWS_DOC_CHECK=1 \
 	-o $(ECO_PNR_DIR)/final.odb
 
 eco-views: eco-final
@@ -115,6 +118,9 @@ eco-views-check: eco-final eco-timing
 
 eco-views-doc:
 	$(MAKE) views-doc $(ECO_VIEWS)
+
+eco-views-spef: eco-final
+	$(MAKE) views-spef $(ECO_VIEWS)
 
 # make proofs on the patched sources, in a tree whose rtl/ and tb/ are the patched copies; formal/ is copied too,
 # since its tasks reach the RTL and their run folders by relative paths
@@ -143,10 +149,16 @@ VIEWS_RECORD_NAME ?= kyllini_sde
 
 views-check: pnr-views pnr-timing
 	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
-		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --constraints constraints \
-		--modes $(VIEW_MODES) $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
+		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --sources $(PNR_DIR)/views \
+		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
 		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME)
-	$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS)
+	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS))
+
+# the hand-off SPEF against sign-off's extraction of the same layout, from a sign-off run's folder
+SIGNOFF_SPEF ?= build/signoff/$(VIEWS_RECORD_NAME)/parasitics/SS.spef
+
+views-spef: pnr-views
+	$(PYTHON) scripts/spef_compare.py --spef $(VIEWS_DIR)/$(DESIGN_NAME).spef --reference $(SIGNOFF_SPEF)
 
 # the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing
 VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.def --top $(DESIGN_NAME) \

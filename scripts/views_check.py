@@ -13,9 +13,13 @@ SOURCE_TOLERANCE = 0.5
 REPORT_TOLERANCE = 1.0
 MODEL_TOLERANCE = 1.0
 TREE_TOLERANCE = 3.0
-SIGNOFF_TOLERANCE = 2.0
+SIGNOFF_TOLERANCE = 1.0
 
 REPORT_CORNER = {"slow": "ss", "fast": "ff"}
+
+# Their bound is a set_max_delay from the pin to the reset synchronizer, which the Liberty view cannot carry; the
+# chip applies it (doc/integration.rst, "Clocks and resets"). Any other port that the view does not time fails.
+RESET_PINS = ("rst_n", "presetn")
 GROUPS = ["pix", "lum", "dep", "apb", "scan", "control"]
 
 
@@ -144,9 +148,9 @@ def read_layout(views, top, tech_lef, die, ports):
 
 
 # static timing sessions
-def run_session(sta, threads, libs, netlist, top, spef, sdc, result, log):
+def run_session(sta, threads, libs, netlist, top, spef, sdc, result, log, freed=()):
     environment = dict(os.environ, READ_LIBS=" ".join(libs), READ_NETLIST=netlist, READ_TOP=top,
-                       READ_SPEF=spef, READ_SDC=sdc, RESULT_FILE=result)
+                       READ_SPEF=spef, READ_SDC=sdc, RESULT_FILE=result, READ_FREED=" ".join(freed))
     if os.path.exists(result):
         os.remove(result)
     with open(log, "w") as out:
@@ -159,7 +163,7 @@ def run_session(sta, threads, libs, netlist, top, spef, sdc, result, log):
 
 
 def read_result(path):
-    result = {"ports": {}, "latency": [], "wires": {}, "worst": {}}
+    result = {"ports": {}, "latency": [], "wires": {}, "worst": {}, "pins": {}, "held": {}}
     with open(path) as table:
         for line in table:
             fields = line.rstrip("\n").split("\t")
@@ -170,14 +174,22 @@ def read_result(path):
                 if fields[4] != "none":
                     entry[check + "_arrival"] = float(fields[5])
                     entry[check + "_required"] = float(fields[6])
+                    entry[check + "_endpoint"] = fields[7]
             elif fields[0] == "latency_text":
                 result["latency"].append(fields[1] if len(fields) > 1 else "")
             elif fields[0] == "wires":
                 result["wires"][fields[1]] = int(fields[2])
             elif fields[0] == "worst":
                 result["worst"][fields[1]] = float(fields[2])
+            elif fields[0] == "held":
+                result["held"][fields[1]] = float(fields[2])
             elif fields[0] == "slew":
                 result.setdefault("slew", {})[fields[1]] = float(fields[2])
+            elif fields[0] == "registers":
+                result["registers"] = int(fields[1])
+            elif fields[0] == "pins":
+                result["pins"][fields[1]] = {"timed": int(fields[2]), "constant": int(fields[3]),
+                                             "untimed": int(fields[4]), "examples": fields[5].split() if len(fields) > 5 else []}
             else:
                 raise CheckError(f"{path}: unread line {line.strip()}")
     result["latency"] = parse_latency(result["latency"], path)
@@ -216,14 +228,17 @@ def read_report(path):
             "latency": parse_latency(section[1].splitlines(), path)}
 
 
-def read_signoff_record(path, name):
+def read_signoff_record(path, modes, corners):
+    """{(check, mode, corner): ps} from the slack lines of a recorded sign-off run's excerpt."""
     figures = {}
     for line in open(path):
-        fields = line.strip().split(",")
-        if len(fields) == 3 and fields[0] == name and fields[1] in ("setup_slack_ns", "hold_slack_ns"):
-            figures[fields[1]] = 1000 * float(fields[2])
-    if len(figures) != 2:
-        raise CheckError(f"{path}: no setup_slack_ns and hold_slack_ns of {name}")
+        match = re.match(r"\s*(setup|hold)/(\w+)/(\w+)\s+(-?[\d.]+) ns", line)
+        if match:
+            figures[(match.group(1), match.group(2), match.group(3).lower())] = 1000 * float(match.group(4))
+    wanted = [(check, mode, corner) for check in ("setup", "hold") for mode in modes for corner in corners]
+    missing = [key for key in wanted if key not in figures]
+    if missing:
+        raise CheckError(f"{path}: no slack line for {', '.join('/'.join(key) for key in missing)}")
     return figures
 
 
@@ -340,8 +355,10 @@ def main():
     parser.add_argument("--tech-lef", required=True)
     parser.add_argument("--reports", required=True, help="the flow's timing reports")
     parser.add_argument("--runs", required=True, help="folder of the timing_*.txt records")
-    parser.add_argument("--constraints", required=True)
+    parser.add_argument("--sources", required=True, help="folder of the hand-off source SDC of each mode")
     parser.add_argument("--modes", nargs="+", required=True)
+    parser.add_argument("--freed", nargs=2, action="append", default=[], metavar=("MODE", "PORTS"),
+                        help="ports that the hand-off SDC of a mode leaves free where sign-off holds them constant")
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", default="sta")
@@ -350,6 +367,7 @@ def main():
 
     os.makedirs(args.work, exist_ok=True)
     libs = {corner: files.split() for corner, files in args.libs}
+    freed = {mode: ports.split() for mode, ports in args.freed}
     items = []
     results = {"corners": list(libs), "modes": args.modes}
     try:
@@ -378,23 +396,36 @@ def main():
                 key = f"{corner}.{mode}"
                 plain = os.path.join(args.views, f"{args.top}_{key}.sdc")
                 flat[key] = run_session(args.sta, args.threads, files, netlist, args.top, spef, plain,
-                                        os.path.join(args.work, f"flat_{key}.tsv"), os.path.join(args.work, f"flat_{key}.log"))
+                                        os.path.join(args.work, f"flat_{key}.tsv"), os.path.join(args.work, f"flat_{key}.log"),
+                                        freed.get(mode, ()))
                 source[key] = run_session(args.sta, args.threads, files, netlist, args.top, spef,
-                                          os.path.join(args.constraints, f"{args.top}.{mode}.sdc"),
+                                          os.path.join(args.sources, f"{args.top}.{mode}.source.sdc"),
                                           os.path.join(args.work, f"source_{key}.tsv"), os.path.join(args.work, f"source_{key}.log"))
-            key = f"{corner}.func"
-            model_sdc = os.path.join(args.work, f"model_{key}.sdc")
-            derates[key] = write_model_sdc(os.path.join(args.views, f"{args.top}_{key}.sdc"), model_sdc)
-            view = os.path.join(args.views, f"{args.top}_{corner}.lib")
-            driver_libs = [one for one in files if "INVBUF" in os.path.basename(one)]
-            model[key] = run_session(args.sta, args.threads, driver_libs + [view], wrapper, f"{args.top}_wrapper", "",
-                                     model_sdc, os.path.join(args.work, f"model_{key}.tsv"), os.path.join(args.work, f"model_{key}.log"))
+                model_sdc = os.path.join(args.work, f"model_{key}.sdc")
+                derates[key] = write_model_sdc(plain, model_sdc)
+                view = os.path.join(args.views, f"{args.top}_{key}.lib")
+                driver_libs = [one for one in files if "INVBUF" in os.path.basename(one)]
+                model[key] = run_session(args.sta, args.threads, driver_libs + [view], wrapper, f"{args.top}_wrapper", "",
+                                         model_sdc, os.path.join(args.work, f"model_{key}.tsv"),
+                                         os.path.join(args.work, f"model_{key}.log"))
 
         # wires
         for key, result in flat.items():
             items.append((f"every loaded net has parasitics, {key}", result["wires"].get("unannotated_loaded") == 0,
                           f"{result['wires'].get('unannotated_loaded')} loaded and "
                           f"{result['wires'].get('unannotated_unloaded')} unloaded drivers unannotated"))
+
+        # every register timed; a session that leaves one out hides its paths from the chip
+        for key, result in flat.items():
+            pins = result["pins"]
+            if set(pins) != {"D", "SI"} or not result.get("registers"):
+                raise CheckError(f"flat session {key} gave no register count")
+            untimed = sum(entry["untimed"] for entry in pins.values())
+            examples = [name for entry in pins.values() for name in entry["examples"]][:4]
+            items.append((f"every register timed for setup and hold, {key}", untimed == 0,
+                          f"{result['registers']} registers; D pins {pins['D']['timed']} timed, {pins['D']['constant']} "
+                          f"constant, {pins['D']['untimed']} untimed; SI pins {pins['SI']['timed']} timed, "
+                          f"{pins['SI']['constant']} constant, {pins['SI']['untimed']} untimed {examples}"))
 
         # plain SDC against its source with the helper
         comparison = {}
@@ -432,51 +463,71 @@ def main():
                     mine_low, mine_high = flat[key]["latency"].get(clock, (None, None))
                     agree = mine_low is not None and abs(mine_low - low) <= REPORT_TOLERANCE \
                         and abs(mine_high - high) <= REPORT_TOLERANCE
-                    if mode != args.modes[0]:
-                        agree = None
+                    # the flow's reports time the layout tool's own extraction, which differs from the hand-off
+                    # SPEF (runs/handoff_spef.rst), so insertion is judged against the Liberty view below instead
+                    agree = None
                     items.append((f"{clock} insertion as in the flow's report, {key}", agree,
                                   f"views {mine_low} to {mine_high} ps, report {low} to {high}"))
                 records[key] = {"report_worst": report["worst"], "report_check": check, "record_worst": record,
                                 "report_latency": report["latency"]}
 
-        # The recorded sign-off run gives the worst setup (func at SS) and the worst hold (at FF). Only func is
-        # compared, because with scan_en at 1 the static timer passes no clock edge through a clock gate, which
-        # leaves the registers behind the gates untimed in shift.
-        signoff = read_signoff_record(os.path.join(args.runs, "signoff.csv"), args.record_name)
-        for check, key, mine in (("setup", "ss.func", flat["ss.func"]["worst"]["setup"]),
-                                 ("hold", "ff.func", flat["ff.func"]["worst"]["hold"])):
-            figure = signoff[f"{check}_slack_ns"]
+        # the recorded sign-off run's worst setup and hold of each mode at SS and FF
+        record = f"signoff_{args.record_name}.txt"
+        signoff = read_signoff_record(os.path.join(args.runs, record), args.modes, ["ss", "ff"])
+        for (check, mode, corner), figure in sorted(signoff.items()):
+            key = f"{corner}.{mode}"
+            if key not in flat:
+                continue
+            held = check in flat[key]["held"]
+            mine = flat[key]["held" if held else "worst"][check]
+            scope = f" without the paths from {', '.join(freed[mode])}, which sign-off holds constant" if held else ""
             items.append((f"worst {check} as in the recorded sign-off run, {key}",
                           abs(mine - figure) <= SIGNOFF_TOLERANCE,
-                          f"views {mine:.3f} ps, runs/signoff.csv {figure:.1f} ps"))
+                          f"views {mine:.3f} ps{scope}, runs/{record} {figure:.3f} ps"))
+
+        # the freed ports at their hand-off budget, which no sign-off run times
+        for key, result in flat.items():
+            for port in freed.get(key.split(".")[1], ()):
+                entry = result["ports"].get(port, {})
+                slacks = {check: entry.get(check) for check in ("setup", "hold")}
+                items.append((f"{port} meets its hand-off budget, {key}",
+                              all(value is not None and value >= 0 for value in slacks.values()),
+                              f"setup {slacks['setup']} ps, hold {slacks['hold']} ps"
+                              + (f" at {entry['hold_endpoint']}" if "hold_endpoint" in entry else "")))
 
         # the Liberty view against the flat netlist
         trees = {}
-        for corner in libs:
-            key = f"{corner}.func"
+        for key in flat:
+            corner = key.split(".")[0]
             rows = port_rows(flat[key], model[key], ports)
             optimism = max((row["difference"] for row in rows.values()), default=0.0)
             pessimism = min((row["difference"] for row in rows.values()), default=0.0)
             missing = sorted({name for row in rows.values() for name in row["missing"]})
+            unmodelled = [name for name in missing if name not in RESET_PINS]
             items.append((f"Liberty view is nowhere more optimistic than the netlist, {key}",
-                          optimism <= MODEL_TOLERANCE,
+                          optimism <= MODEL_TOLERANCE and not unmodelled,
                           f"port slack of the view from {pessimism:.3f} to {optimism:+.3f} ps against the netlist; "
                           f"{len(missing)} port checks in one only {missing[:6]}"))
             comparison[key]["model"] = {"|".join(group): row for group, row in rows.items()}
-            trees[corner] = liberty_tree_paths(os.path.join(args.views, f"{args.top}_{corner}.lib"), flat[key]["slew"])
+            trees[key] = liberty_tree_paths(os.path.join(args.views, f"{args.top}_{key}.lib"), flat[key]["slew"])
             for clock, (low, high) in flat[key]["latency"].items():
-                tree = trees[corner][clock]
+                tree = trees[key][clock]
                 driver = model[key]["latency"][clock]
                 early, late = derates[key]
                 view = (driver[0] + early * tree["min_clock_tree_path"], driver[1] + late * tree["max_clock_tree_path"])
-                trees[corner][clock].update({"driver_min": driver[0], "driver_max": driver[1],
+                trees[key][clock].update({"driver_min": driver[0], "driver_max": driver[1],
                                              "view_min": view[0], "view_max": view[1]})
                 items.append((f"{clock} insertion of the Liberty view against the netlist, {key}",
                               abs(view[0] - low) <= TREE_TOLERANCE and abs(view[1] - high) <= TREE_TOLERANCE,
                               f"view {view[0]:.2f} to {view[1]:.2f} ps (tree arcs at {flat[key]['slew'][clock]:.1f} ps "
                               f"slew, derated {early} and {late}, and the driving cell), netlist {low:.2f} to {high:.2f} ps"))
 
-        results["flat"] = {key: {"worst": value["worst"], "latency": value["latency"], "slew": value["slew"]}
+        results["flat"] = {key: {"worst": value["worst"], "held": value["held"], "latency": value["latency"],
+                                 "slew": value["slew"],
+                                 "freed": {port: value["ports"][port] for port in freed.get(key.split(".")[1], ())},
+                                 "registers": value["registers"], "pins": value["pins"],
+                                 "resets": {name: value["ports"][name] for name in ("rst_n", "presetn")
+                                            if name in value["ports"]}}
                            for key, value in flat.items()}
         results["model"] = {key: {"worst": value["worst"]} for key, value in model.items()}
         results["comparison"] = comparison

@@ -189,24 +189,33 @@ def pin_list(table, sources):
 
 def insertion(results, sources):
     rows = []
-    for clock in ("clk", "pclk"):
-        for corner in results["corners"]:
-            flat = results["flat"][f"{corner}.func"]["latency"][clock]
-            tree = results["trees"][corner][clock]
-            rows.append([f"``{clock}``", corner.upper(), f"{flat[0]:.1f} to {flat[1]:.1f}",
-                         f"{tree['view_min']:.1f} to {tree['view_max']:.1f}",
-                         f"{tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f}"])
-    return mark(sources) + list_table(["Clock", "Corner", "Netlist and SPEF (ps)", "Liberty view (ps)",
+    for mode in results["modes"]:
+        for clock in ("clk", "pclk"):
+            for corner in results["corners"]:
+                flat = results["flat"][f"{corner}.{mode}"]["latency"][clock]
+                tree = results["trees"][f"{corner}.{mode}"][clock]
+                rows.append([f"``{mode}``", f"``{clock}``", corner.upper(), f"{flat[0]:.1f} to {flat[1]:.1f}",
+                             f"{tree['view_min']:.1f} to {tree['view_max']:.1f}",
+                             f"{tree['min_clock_tree_path']:.1f} to {tree['max_clock_tree_path']:.1f}"])
+    return mark(sources) + list_table(["Mode", "Clock", "Corner", "Netlist and SPEF (ps)", "Liberty view (ps)",
                                        "Tree arcs alone (ps)"], rows)
 
 
-def port_timing(results, sources):
+def scan_name(group, direction, mode):
+    if group != "scan":
+        return f"``{group}_*``"
+    if direction == "output":
+        return "``scan_out``"
+    return "``scan_in``, ``scan_en``" if mode == "shift" else "``scan_in``"
+
+
+def port_timing(results, sources, mode):
     corners = results["corners"]
     rows = []
     for group, direction in GROUP_ROWS:
-        row = [f"``{group}_*``" if group != "scan" else f"``scan_{'in' if direction == 'input' else 'out'}``", direction]
+        row = [scan_name(group, direction, mode), direction]
         for corner in corners:
-            comparison = results["comparison"][f"{corner}.func"]["model"]
+            comparison = results["comparison"][f"{corner}.{mode}"]["model"]
             cells = []
             for check in ("setup", "hold"):
                 entry = comparison.get(f"{group}|{direction}|{check}")
@@ -218,6 +227,23 @@ def port_timing(results, sources):
         rows.append(row)
     return mark(sources) + list_table(["Ports", "Direction"] + [f"{corner.upper()} setup / hold (ps)" for corner in corners],
                                       rows)
+
+
+RESET_BOUND = 840.0
+
+
+def resets(results, sources):
+    """The reset pins' bound, the block's share of it at each corner and what is left to the chip."""
+    rows = []
+    for pin, clock in (("rst_n", "clk"), ("presetn", "pclk")):
+        for corner in results["corners"]:
+            entry = results["flat"][f"{corner}.func"]["resets"].get(pin, {})
+            if entry.get("setup") is None:
+                raise DocError(f"no bounded path from {pin} at {corner} in the readback")
+            inside = entry["setup_arrival"]
+            rows.append([f"``{pin}``", f"``{clock}``", corner.upper(), f"{inside:.1f}", f"{RESET_BOUND - inside:.1f}"])
+    return mark(sources) + list_table(["Pin", "Released on", "Corner", "Pin to synchronizer (ps)",
+                                       "Left to the chip (ps)"], rows)
 
 
 def arrivals(paths, sources):
@@ -260,7 +286,9 @@ def main():
             "pins.inc": bus_table(table, [args.lef]),
             "pin_list.inc": pin_list(table, [args.lef]),
             "insertion.inc": insertion(results, [args.results]),
-            "port_timing.inc": port_timing(results, [args.results]),
+            "port_timing.inc": port_timing(results, [args.results], "func"),
+            "port_timing_shift.inc": port_timing(results, [args.results], "shift"),
+            "resets.inc": resets(results, [args.results]),
             "arrivals.inc": arrivals(args.arrivals, args.arrivals),
         }
     except (OSError, DocError, KeyError, ValueError) as error:

@@ -29,14 +29,15 @@ if {$::env(READ_SPEF) ne ""} {
     if {$name eq "" || [string match "Found *" $name]} {
       continue
     }
+    # an input port's net carries the port's name
     set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-      set pin [get_ports -quiet $name]
-    }
-    if {$pin eq ""} {
+    if {$pin ne ""} {
+      set net [get_nets -quiet -of_objects $pin]
+    } elseif {[get_ports -quiet $name] ne ""} {
+      set net [get_nets -quiet $name]
+    } else {
       error "views_timing: unannotated driver $name not found"
     }
-    set net [get_nets -quiet -of_objects $pin]
     if {$net ni {"" NULL} && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] \
           + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
       incr loaded
@@ -51,6 +52,50 @@ if {$::env(READ_SPEF) ne ""} {
 # worst slack of the whole view
 emit worst setup [format %.3f [worst_slack -max]]
 emit worst hold [format %.3f [worst_slack -min]]
+
+# Worst slack without the paths from ports that the hand-off leaves free, which sign-off holds constant. A false
+# path from such a port takes out its paths alone, since it drives only test enables.
+if {[info exists ::env(READ_FREED)] && $::env(READ_FREED) ne ""} {
+  set_false_path -from [get_ports $::env(READ_FREED)]
+  emit held setup [format %.3f [worst_slack -max]]
+  emit held hold [format %.3f [worst_slack -min]]
+  unset_path_exceptions -from [get_ports $::env(READ_FREED)]
+}
+
+# setup and hold at every register's D and SI pin; a pin held constant has no path
+foreach kind {D SI} {
+  set counts($kind) {0 0}
+  set untimed($kind) {}
+}
+set registers [all_registers -edge_triggered]
+foreach register $registers {
+  foreach pin [get_pins -of_objects $register -filter "direction == input"] {
+    set kind [get_property $pin lib_pin_name]
+    if {$kind ni {D SI}} {
+      continue
+    }
+    if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+      lset counts($kind) 1 [expr {[lindex $counts($kind) 1] + 1}]
+      continue
+    }
+    set timed 1
+    foreach side {slack_max slack_min} {
+      set slack [get_property $pin $side]
+      if {![string is double -strict $slack] || abs($slack) > 1e20} {
+        set timed 0
+      }
+    }
+    if {$timed} {
+      lset counts($kind) 0 [expr {[lindex $counts($kind) 0] + 1}]
+    } else {
+      lappend untimed($kind) [get_full_name $pin]
+    }
+  }
+}
+emit registers [llength $registers]
+foreach kind {D SI} {
+  emit pins $kind {*}$counts($kind) [llength $untimed($kind)] [join [lrange $untimed($kind) 0 3] " "]
+}
 
 # each port's worst path at its budget
 foreach port [get_ports *] {

@@ -56,3 +56,19 @@ def test_command_line_fails_on_unknown_helper(tmp_path):
     assert status.returncode != 0
     assert "FAIL plain SDC" in status.stderr
     assert not (tmp_path / "out.sdc").exists()
+
+
+def test_handoff_frees_the_port_and_times_it(tmp_path):
+    extra = tmp_path / "handoff.sdc"
+    extra.write_text("set scan [at_mean_arrival clk]\nset_input_delay {*}$scan -min 0 [get_ports scan_en]\n")
+    source = "source /opt/signoff/sdc.tcl\nset_case_analysis 1 [get_ports scan_en]\n"
+    text = plain_sdc.handoff_source(source, ["scan_en"], [str(extra)])
+    assert "set_case_analysis" not in text
+    arrivals = plain_sdc.read_arrivals(CASES / "plain_sdc_arrivals.tsv", "func", "ss")
+    lines, _ = plain_sdc.convert(text, arrivals, "func", "ss")
+    assert "set_input_delay -clock clk -min 213.976 [get_ports scan_en]" in lines
+
+
+def test_handoff_fails_without_the_case_analysis():
+    with pytest.raises(plain_sdc.SdcError, match="0 case analyses on port scan_en"):
+        plain_sdc.handoff_source("set_case_analysis 0 [get_ports test_mode]\n", ["scan_en"], [])

@@ -1,5 +1,5 @@
-# one corner a session, since with several loaded every view gets the slow
-# corner's clock-to-output
+# one corner and mode a session, since with several corners loaded every view gets
+# the slow corner's clock-to-output
 set_thread_count $::env(NUM_CORES)
 foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
@@ -7,7 +7,7 @@ foreach lib $::env(VIEW_LIB_FILES) {
 read_db $::env(IN_DB)
 read_spef $::env(SPEF_FILE)
 
-# the corner's plain func SDC without set_driving_cell, which the model would count into every arc
+# the plain SDC of the mode and corner without set_driving_cell, which the model would count into every arc
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
