@@ -136,3 +136,72 @@ the release 1.0 tables; ``make eco-views-doc`` wrote them again. Against the rec
 The port timing moved by at most 0.6 ps from release 1.0, the clock arrivals by 0.8 ps and the insertion by 0.1 ps,
 and the pins and the outline not at all. The LEF abstract's header and pins are byte-identical to release 1.0's; its
 obstructions differ on M3 to M7 and the implant layers where the ECO placed cells and routed nets.
+
+Release 1.2
+-----------
+
+Release 1.2 changes the views of the release 1.1 layout, and not the layout. Three causes of the release 1.1 gaps
+were found and mended.
+
+``shift`` left registers untimed. The kit's clock gate (``ICGx*``) has three ``CLK`` to ``GCLK`` arcs: one without a
+condition that passes both edges, and two falling arcs with the conditions ``ENA + !ENA * SE`` and ``!ENA * !SE``.
+With ``scan_en`` at 1 by case analysis, OpenSTA finds the first condition true and disables the unconditional arc by
+constant, so only the falling edge reaches the gated registers. ``report_edges`` on ``slice.cell_gate.icg`` shows the
+unconditional arc "Disabled by constant", and ``report_arrival`` at ``GCLK`` gives a fall only. The sign-off command
+reads the kit's sequential libraries with that condition taken out, so it times these registers. The hand-off
+``shift`` SDC now leaves ``scan_en`` free and times it against both clocks with the scan ports' budget
+(``constraints/kyllini_sde.shift.handoff.sdc``, applied by ``scripts/plain_sdc.py``). Sign-off's source SDC is
+unchanged, so neither release's sign-off changes. The readback counts the timed ``D`` and ``SI`` pins of all 17,847
+registers in every session. On the release 1.1 plain ``shift`` SDC (the source without the hand-off lines, at SS) it
+fails as it should::
+
+    FAIL every register timed for setup and hold, ss.shift: 17847 registers; D pins 5869 timed, 76 constant,
+    11892 untimed; SI pins 5872 timed, 0 constant, 11961 untimed
+
+and on the release 1.2 SDC every session reads 17,761 ``D`` pins timed and 76 held constant by tie cells, and all
+17,833 ``SI`` pins timed.
+
+The Liberty views modelled ``func`` alone. There is now one view a mode and corner, six in all, each written in a
+session of its own, and the readback compares each with the flat view of its mode. The ``shift`` views carry
+``scan_in``, ``scan_out`` and ``scan_en`` against ``clk`` and ``pclk``. With the ``setup_rising`` arc of
+``scan_in[3]`` taken out of a copy of ``kyllini_sde_ss.shift.lib``, the readback failed::
+
+    FAIL Liberty view is nowhere more optimistic than the netlist, ss.shift: port slack of the view from -25.087 to
+    +0.329 ps against the netlist; 3 port checks in one only ['presetn', 'rst_n', 'scan_in[3]']
+
+A port check that the view leaves out now fails, except at ``rst_n`` and ``presetn``, whose bound is a
+``set_max_delay`` that a Liberty view cannot carry. ``doc/integration.rst`` gives the chip that constraint, from the
+block's own delay to the synchronizer at each corner (124.4 ps for ``rst_n`` and 35.0 ps for ``presetn`` at SS).
+
+The SPEF was the layout tool's extraction, 6% above sign-off's. The hand-off SPEF now comes from OpenROAD's extractor
+with sign-off's settings and equals sign-off's extraction (``runs/handoff_spef.rst``). The flow's timing reports keep
+the layout tool's extraction, so the insertion against them is noted and no longer judged.
+
+``make eco-views eco-views-check eco-views-doc`` (4 and 6 threads) on the release 1.1 layout, and ``make views
+views-check`` on the release 1.0 layout, read back 67 items each. For release 1.1, against the recorded run::
+
+    PASS worst setup as in the recorded sign-off run, ss.func: views 31.634 ps, runs/signoff_kyllini_sde_eco1.txt 31.634 ps
+    PASS worst hold as in the recorded sign-off run, ss.func: views 23.199 ps, runs/signoff_kyllini_sde_eco1.txt 23.485 ps
+    PASS worst setup as in the recorded sign-off run, ff.func: views 166.101 ps, runs/signoff_kyllini_sde_eco1.txt 166.190 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 2.643 ps, runs/signoff_kyllini_sde_eco1.txt 2.768 ps
+    PASS worst hold as in the recorded sign-off run, ff.shift: views 2.643 ps without the paths from scan_en, which
+    sign-off holds constant, runs/signoff_kyllini_sde_eco1.txt 2.768 ps
+    PASS Liberty view is nowhere more optimistic than the netlist, ff.shift: port slack of the view from -10.861 to
+    +0.273 ps against the netlist; 2 port checks in one only ['presetn', 'rst_n']
+    FAIL scan_en meets its hand-off budget, ff.shift: setup 3438.887 ps, hold -13.896 ps at
+    blur.g_lane[1].g_field[0].current[8]$_DFF_P_/SE
+    FAIL views readback: 1 of 67 items
+
+The tolerance against sign-off is now 1 ps, for setup and hold of both modes at SS and FF. In ``shift`` the readback
+compares the worst slack without the paths from ``scan_en``, since sign-off holds it constant. For release 1.0 the
+figures are 31.635 against 31.635 ps (setup, SS), 22.826 against 23.651 ps (hold, SS) and 2.641 against 2.584 ps
+(hold, FF), with the same single failure.
+
+The one failure is a finding, not a fault of the views. Timed at all for the first time, ``scan_en`` misses hold at FF
+by 13.9 ps against the scan ports' 0 ps minimum budget, at a register behind a lane clock gate, whose clock arrives
+late. It meets hold at SS (+45.0 ps) and TT (+11.1 ps), and setup by nearly 3 ns. The layouts are frozen in release
+1.2, so it stands open in ``signoff/pending`` and the README, and ``doc/integration.rst`` gives the chip the hold time
+that it must keep. Its ``shift`` Liberty view reads -13.6 ps there, 0.3 ps more optimistic than the flat view.
+
+Not checked: chip-level use of the views, and the views of release 1.0 against ``doc/views``, which describe release
+1.1.

@@ -8,7 +8,14 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 
 <img src="runs/kyllini_sde_eco1_layout.png" width="480" alt="Routed layout of release 1.1: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
-**Status: release 1.1, signed off; release 1.0 stays buildable and signed off.** Release 1.1 is commit 1d07789.
+**Status: release 1.2, the hand-off views of the signed-off release 1.1 layout; release 1.0 stays buildable and
+signed off.** Release 1.2 changes the views and nothing in either layout or in the sign-off sources: the `shift`
+constraints now time every register, there is a Liberty view for each mode and corner, and the SPEF equals sign-off's
+extraction (`doc/integration.rst`, "Release 1.2"; `runs/views_readback.rst`, `runs/handoff_spef.rst`). Four more
+draws of sign-off's sampled DRC passed on the release 1.1 GDS (`runs/drc_samples.rst`). Timing `scan_en` for the
+first time found a hold miss at FF, which stands open below.
+
+Release 1.1 is commit 1d07789.
 `make signoff SIGNOFF_ARGS=--release` on a clean clone of it, beside the lock and with an empty build folder and
 HOME, rebuilt release 1.0 byte for byte, ended SIGNOFF PASS for it (29 checks), rebuilt the release 1.1 layout byte
 for byte and ended SIGNOFF PASS for it under the release bars (30 checks, with `frozen`, `lock`, `goals` and the
@@ -75,8 +82,17 @@ leakage) are estimates. The release 1.0 figures are in `runs/signoff_kyllini_sde
   derived from the plan's stage times, with a margin of 512 cycles that the plan does not give.
 - The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
   LVS take them as black boxes under their LEF. The sign-off DRC deck ran on 143 of the die's 714 windows.
-- The hand-off SPEF is the flow's extraction, which differs from sign-off's by 6% in total capacitance, and the
-  Liberty views leave out the reset pins' bounds and the `shift` mode (`runs/views_readback.rst`).
+- `scan_en` misses hold at FF in `shift` by 13.9 ps against the scan ports' 0 ps minimum budget, at a register
+  behind a lane clock gate (`signoff/pending`, row `views_scan_en_hold`). Sign-off holds `scan_en` constant and never
+  times it; the hand-off views do, and `make eco-views-check` and `make views-check` fail on this one item. The
+  layouts are frozen, so `doc/integration.rst` asks the chip to hold `scan_en` 14 ps past the clock edge.
+- The sign-off DRC deck runs on a sample of 143 of the die's 714 windows. Five draws covered 323 windows and passed.
+  Draws other than the default found two classes that the default did not, both on sign-off's list of the kit's own
+  cell rules and not judged: `GATE.S.1` at three `OA332x1_ASAP7_75t_R` cells, whose gates end 1 to 2 nm short of
+  their neighbours', and one `GATE.ACTIVE.S.4` marker inside an `AO211x2_ASAP7_75t_SL` cell. Neither is mended, since
+  that would change the frozen layouts (`runs/drc_samples.rst`).
+- The Liberty views cannot carry the reset pins' `set_max_delay` bound; `doc/integration.rst` gives it as a chip
+  constraint.
 
 ## Building and testing
 
@@ -93,8 +109,8 @@ Everything that names the synthesis, layout, simulation or equivalence tool stan
 | `make signoff` | release 1.0 from a clean checkout to GDS, then release 1.1 by the ECO on that layout, each followed by the sign-off command and the project's own checks; fails unless both verdicts are SIGNOFF PASS and every own check passes (`SIGNOFF_ARGS=--release` for the release run; `make signoff-1.0` and `make signoff-1.1` run one each) |
 | `make eco-sources`, `make eco-synth`, `make eco-final` | release 1.1: the patches of `eco/` applied to a copy of `rtl/` and `tb/`, its syntheses, and the ECO stages on the release 1.0 layout into `build/eco/pnr` |
 | `make eco-checks`, `make eco-paths`, `make eco-frozen-check` | the own checks on the ECO layout; the slack through every added cell; the removed cells against `signoff/kyllini_sde_eco1.removed.toml` |
-| `make views` | GDS, LEF abstract, netlist, SPEF, plain SDC by mode and corner, and one Liberty view per corner, into `build/views`; `make eco-views` writes those of release 1.1 into `build/eco/views` |
-| `make views-check`, `make views-doc` | every view read back in fresh sessions and compared with the flow's reports and the recorded sign-off run; the layout tables of `doc/integration.rst` (`make eco-views-check`, `make eco-views-doc` for release 1.1) |
+| `make views` | GDS, LEF abstract, netlist, SPEF, and plain SDC and a Liberty view for each mode and corner, into `build/views`; `make eco-views` writes those of release 1.1 into `build/eco/views` |
+| `make views-check`, `make views-doc`, `make views-spef` | every view read back in fresh sessions and compared with the flat view and the recorded sign-off run; the layout tables of `doc/integration.rst`; the SPEF against a sign-off run's extraction (`make eco-views-check`, `make eco-views-doc`, `make eco-views-spef` for release 1.1) |
 | `make proofs`, `make eco-proofs` | property checks of slice and of the splat path, and side-by-side runs of the surviving mutants, on release 1.0 and on release 1.1 (outside CI) |
 | `make cell-kinds` | placed cells of the final layout by kind |
 | `make checks` | scan shift simulation, four-state reset simulation, Vt shares, leakage, utilization, port skew, M7 bands |
@@ -113,7 +129,7 @@ Everything that names the synthesis, layout, simulation or equivalence tool stan
 | `tb/` | the top-level testbench of release 1.0, the SRAM behavioural models, the scan and reset simulations' benches, locked |
 | `eco/` | release 1.1: the RTL and testbench patches, the design description of the patched sources and the ECO's settings |
 | `model/`, `tests/` | the bit-exact reference model, its tests, and the bench cases and bad inputs of the checks |
-| `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
+| `constraints/` | SDC by mode (`func`, `shift`), the hand-off lines of `shift` and the flow's SDC |
 | `flow/` | layout settings and scripts by stage |
 | `scripts/` | the project's own checks, and the netlist comparison that gives the ECO its patch |
 | `signoff/` | sign-off configurations of release 1.0 and release 1.1, locked limits and open items |
