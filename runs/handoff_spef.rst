@@ -41,7 +41,7 @@ extraction each, with the result compared as above:
      - +6.11%
    * - ``-coupling_threshold 0.1``, ``-max_res 50``, ``-cc_model 10 -context_depth 5``, ``-cc_model 20``
      - +6.11% each
-   * - each of the tool's four older extraction engines (``set_extraction_version``)
+   * - each of the four older extraction engines that the tool can select (``tools/README.rst``)
      - +5.60% to +6.11%
 
 Rules, model, coupling threshold, via resistance and input were then all the same as sign-off's, and the difference
