@@ -51,6 +51,7 @@ leakage) are estimates. The release 1.0 figures are in `runs/signoff_kyllini_sde
 | Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 | +31.6 ps (`splat_accumulate.increment_first` to `run_sums[1099]`, as in release 1.0), TT +127.1 ps, FF +166.2 ps; +31.3 ps in the flow through the ECO's cells | sign-off `slack`, `make eco-paths` |
 | Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +2.8 ps (FF, `scan_in[10]` to the first flop of its chain), +23.5 ps (SS) | sign-off `slack` |
 | Scan shift, 200 MHz | slack >= 0 | setup +600.4 ps, hold +2.8 ps | sign-off `slack` |
+| `scan_en` at the scan ports' budget in the hand-off `shift` views, which sign-off holds constant | slack >= 0 | setup +2,861 ps; hold +45.0 ps at SS, +11.1 ps at TT, -13.9 ps at FF (open) | `make eco-views-check` |
 | Tile rate | at most 16,448 cycles a tile | 16,385 | bench `workload`, FIGURE tile_cycles |
 | Slice latency without backpressure | at most 7 cycles | 5 for every beat of a well-formed stream; 7 at most over all 11 runs, for first beats inside another tile or releasing a table | bench, FIGURE slice_latency of every run (`bench_max_slice_latency`) |
 | Standard cells | about 50,000 (estimate) | 50,943 synthesized; 59,060 placed (release 1.0 59,046, the ECO added 19 and removed 5) | sign-off `size`, `placement`, `frozen` |
