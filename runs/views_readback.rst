@@ -205,3 +205,12 @@ that it must keep. Its ``shift`` Liberty view reads -13.6 ps there, 0.3 ps more 
 
 Not checked: chip-level use of the views, and the views of release 1.0 against ``doc/views``, which describe release
 1.1.
+
+Release run of release 1.2: on a clean clone of commit b0f2760 with an empty build folder and HOME, ``make
+pnr-final`` rebuilt the release 1.0 layout to its recorded DEF checksum and ``make eco-final`` the release 1.1 layout
+to the same final DEF (MD5 ``444d9a0f...``). ``make views views-check`` and ``make eco-views eco-views-check`` then
+read back 67 items on each layout, 55 passed, 11 noted and the same one failed (``scan_en`` hold at FF, -13.897 and
+-13.896 ps). ``signoff run ... --only parasitics`` gave sign-off's extraction of each layout, and ``make views-spef``
+and ``make eco-views-spef`` passed with both SPEF files equal to it net for net. The Liberty views, plain SDC and
+netlist were byte-identical to those of the working tree, and ``make views-doc`` on the clone's release 1.1 readback
+wrote ``doc/views`` unchanged. The run took 42 minutes.
