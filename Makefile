@@ -147,12 +147,15 @@ VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_RECORD_NAME ?= kyllini_sde
 
+# The tables of doc/views are compared after a failed readback too, from the results that it wrote.
 views-check: pnr-views pnr-timing
+	status=0; \
 	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
 		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --sources $(PNR_DIR)/views \
 		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
-		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME)
-	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS))
+		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME) || status=1; \
+	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS) || status=1;) \
+	exit $$status
 
 # the hand-off SPEF against sign-off's extraction of the same layout, from a sign-off run's folder
 SIGNOFF_SPEF ?= build/signoff/$(VIEWS_RECORD_NAME)/parasitics/SS.spef
