@@ -84,7 +84,7 @@ leakage) are estimates. The release 1.0 figures are in `runs/signoff_kyllini_sde
   beat follows 7 cycles after the table is ready (`doc/interface.rst`). The testbench holds such a beat to a bound
   derived from the plan's stage times, with a margin of 512 cycles that the plan does not give.
 - The fakeram macros have typical-only timing views and no GDS. Their paths are timed with a 10% derate, and DRC and
-  LVS take them as black boxes under their LEF. The sign-off DRC deck ran on 143 of the die's 714 windows.
+  LVS take them as black boxes under their LEF.
 - `scan_en` misses hold at FF in `shift` by 13.9 ps against the scan ports' 0 ps minimum budget, at a register
   behind a lane clock gate (`signoff/pending`, row `views_scan_en_hold`). Sign-off holds `scan_en` constant and never
   times it; the hand-off views do, and `make eco-views-check` and `make views-check` fail on this one item. The
@@ -94,8 +94,9 @@ leakage) are estimates. The release 1.0 figures are in `runs/signoff_kyllini_sde
   cell rules and not judged: `GATE.S.1` at three `OA332x1_ASAP7_75t_R` cells, whose gates end 1 to 2 nm short of
   their neighbours', and one `GATE.ACTIVE.S.4` marker inside an `AO211x2_ASAP7_75t_SL` cell. Neither is mended, since
   that would change the frozen layouts (`runs/drc_samples.rst`).
-- The Liberty views cannot carry the reset pins' `set_max_delay` bound; `doc/integration.rst` gives it as a chip
-  constraint.
+- The Liberty views cannot carry the reset pins' `set_max_delay` bound, so `doc/integration.rst` gives it as a chip
+  constraint. The flow's own timing reports still use the layout tool's extraction, 6% above sign-off's, and are
+  not handed off (`runs/handoff_spef.rst`).
 
 ## Building and testing
 
