@@ -213,4 +213,6 @@ read back 67 items on each layout, 55 passed, 11 noted and the same one failed (
 -13.896 ps). ``signoff run ... --only parasitics`` gave sign-off's extraction of each layout, and ``make views-spef``
 and ``make eco-views-spef`` passed with both SPEF files equal to it net for net. The Liberty views, plain SDC and
 netlist were byte-identical to those of the working tree, and ``make views-doc`` on the clone's release 1.1 readback
-wrote ``doc/views`` unchanged. The run took 42 minutes.
+wrote ``doc/views`` unchanged. The run took 42 minutes. Commit 9e3696b then made ``make views-check`` compare ``doc/views`` after a
+failed readback too. ``make eco-views-check`` on the same clone at that commit failed on the one finding, as before,
+and ended with ``PASS views doc: tables match 8 files in doc/views``.
