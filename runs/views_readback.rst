@@ -192,8 +192,14 @@ views-check`` on the release 1.0 layout, read back 67 items each. For release 1.
     blur.g_lane[1].g_field[0].current[8]$_DFF_P_/SE
     FAIL views readback: 1 of 67 items
 
-The tolerance against sign-off is now 1 ps, for setup and hold of both modes at SS and FF. In ``shift`` the readback
-compares the worst slack without the paths from ``scan_en``, since sign-off holds it constant. For release 1.0 the
+The tolerance against sign-off is now 1 ps, for setup and hold of both modes at SS and FF, read from the slack
+lines of the recorded run's excerpt (``runs/signoff_kyllini_sde_eco1.txt``). With ``setup/func/SS`` of a copy of
+that excerpt raised by 10 ps, the readback of ``func`` at SS ended::
+
+    FAIL worst setup as in the recorded sign-off run, ss.func: views 31.634 ps, runs/signoff_kyllini_sde_eco1.txt 41.634 ps
+    FAIL views readback: 1 of 19 items
+
+In ``shift`` the readback compares the worst slack without the paths from ``scan_en``, since sign-off holds it constant. For release 1.0 the
 figures are 31.635 against 31.635 ps (setup, SS), 22.826 against 23.651 ps (hold, SS) and 2.641 against 2.584 ps
 (hold, FF), with the same single failure.
 
