@@ -13,7 +13,7 @@ signed off.** Release 1.2 changes the views and nothing in either layout or in t
 constraints now time every register, there is a Liberty view for each mode and corner, and the SPEF equals sign-off's
 extraction (`doc/integration.rst`, "Release 1.2"; `runs/views_readback.rst`, `runs/handoff_spef.rst`). Four more
 draws of sign-off's sampled DRC passed on the release 1.1 GDS (`runs/drc_samples.rst`). Timing `scan_en` for the
-first time found a hold miss at FF, which stands open below. Release 1.2 is commit f6c159c. Its views and their readback on
+first time found a hold miss at FF, which stands open below. Release 1.2 is commit 8e7af39. Its views and their readback on
 both layouts were run on a clean clone of commit b0f2760 and again, for the readback of release 1.1, at commit
 9e3696b; the commits between change only documents and the order of the checks in `make views-check`. They gave the
 figures of `runs/views_readback.rst` and `runs/handoff_spef.rst`.
