@@ -21,7 +21,7 @@ PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
 
 STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl $(PNR_TOOL_SETTINGS)
 
-.PHONY: pnr-gate pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-views pnr-image \
+.PHONY: pnr-scan-en pnr-gate pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-views pnr-image \
 	pnr-layout-image pnr-clean
 
 pnr-outline $(OUTLINE_TCL): $(NETLIST) $(FLOW_SCRIPTS)/outline.py
@@ -136,17 +136,22 @@ $(VIEWS_DIR)/$(DESIGN_NAME).v: $(PNR_DIR)/final.odb $(FLOW_SCRIPTS)/netlist.tcl
 	IN_DB=$< OUT_NETLIST=$@ $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/view_netlist.log $(FLOW_SCRIPTS)/netlist.tcl
 
-# The hand-off constraints of each mode are its source SDC, except that shift leaves scan_en free
-# (constraints/kyllini_sde.shift.handoff.sdc gives the reason).
-HANDOFF_FREED_shift    = scan_en
+# The hand-off constraints of each mode are its source SDC (VIEW_SDC_<mode>), except that the shift constraints
+# of releases 1.0 and 1.1 hold scan_en by case analysis, and their hand-off leaves it free and times it
+# (constraints/kyllini_sde.shift.handoff.sdc gives the reason). Release 1.3 times scan_en in its own shift
+# constraints, and its views are made with VIEW_SDC_shift set to them and nothing freed.
+VIEW_SDC_func          ?= constraints/$(DESIGN_NAME).func.sdc
+VIEW_SDC_shift         ?= constraints/$(DESIGN_NAME).shift.sdc
+HANDOFF_FREED_shift    ?= scan_en
 HANDOFF_SDC_ARGS_func  =
-HANDOFF_SDC_ARGS_shift = $(foreach port,$(HANDOFF_FREED_shift),--release $(port)) \
-	--extra constraints/$(DESIGN_NAME).shift.handoff.sdc
-HANDOFF_SDC_INPUTS     = constraints/$(DESIGN_NAME).%.sdc $(wildcard constraints/$(DESIGN_NAME).*.handoff.sdc) scripts/plain_sdc.py
+HANDOFF_SDC_ARGS_shift = $(if $(HANDOFF_FREED_shift),$(foreach port,$(HANDOFF_FREED_shift),--release $(port)) \
+	--extra constraints/$(DESIGN_NAME).shift.handoff.sdc)
+HANDOFF_SDC_INPUTS     = $(VIEW_SDC_func) $(VIEW_SDC_shift) $(wildcard constraints/$(DESIGN_NAME).*.handoff.sdc) \
+	scripts/plain_sdc.py
 
 $(PNR_DIR)/views/$(DESIGN_NAME).%.source.sdc: $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(PNR_DIR)/views
-	$(PYTHON) scripts/plain_sdc.py --sdc $< $(HANDOFF_SDC_ARGS_$*) --mode $* --source-out $@
+	$(PYTHON) scripts/plain_sdc.py --sdc $(VIEW_SDC_$*) $(HANDOFF_SDC_ARGS_$*) --mode $* --source-out $@
 
 # Clock arrival at the registers, one session a corner and mode (stem ss.func and so on), with the mode's hand-off
 # source SDC. It is measured by OpenSTA, the timer of sign-off, on the netlist and SPEF views: laypnr's timer picks
@@ -165,9 +170,9 @@ $(ARRIVALS_DIR)/%.tsv: $(VIEWS_DIR)/$(DESIGN_NAME).v $(VIEWS_DIR)/$(DESIGN_NAME)
 	> $(PNR_DIR)/logs/arrivals_$*.log 2>&1 || { echo "FAIL views: clock arrivals $*, see $(PNR_DIR)/logs/arrivals_$*.log"; exit 1; }
 
 # plain SDC of each mode and corner, the port budgets counted from the measured arrival
-$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py $(wildcard constraints/$(DESIGN_NAME).*.sdc)
+$(VIEWS_DIR)/$(DESIGN_NAME)_%.sdc: $(ARRIVALS_DIR)/%.tsv scripts/plain_sdc.py $(HANDOFF_SDC_INPUTS)
 	mkdir -p $(VIEWS_DIR)
-	$(PYTHON) scripts/plain_sdc.py --sdc constraints/$(DESIGN_NAME).$(call view_mode,$*).sdc \
+	$(PYTHON) scripts/plain_sdc.py --sdc $(VIEW_SDC_$(call view_mode,$*)) \
 	$(HANDOFF_SDC_ARGS_$(call view_mode,$*)) --arrivals $< --mode $(call view_mode,$*) --corner $(call view_corner,$*) --out $@
 
 # write_timing_model counts an input's driving cell into every arc, so the
@@ -227,3 +232,19 @@ pnr-clean:
 # a script of one's own on a saved stage: make -f tools/pnr.mk pnr-run RUN_SCRIPT=x.tcl RUN_DB=build/pnr/3_1_global_place.odb
 pnr-run:
 	IN_DB=$(RUN_DB) OUT_DB=/dev/null $(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit $(RUN_SCRIPT)
+
+# Paths from scan_en in shift with scan_en timed (constraints/kyllini_sde_eco2.shift.sdc), one corner a session
+# (stem ss, tt or ff), on the final DEF with the hand-off SPEF, in OpenROAD: every endpoint with its clock gate
+# and arrivals, the endpoints under SCAN_EN_SLACK_LIMIT ps grouped by gate, and the buffer tree of scan_en.
+SCAN_EN_SDC         ?= constraints/$(DESIGN_NAME)_eco2.shift.sdc
+SCAN_EN_SLACK_LIMIT ?= 8
+
+$(PNR_DIR)/reports/scan_en_%.txt: $(PNR_DIR)/handoff.spef $(PNR_DIR)/final.odb $(SCAN_EN_SDC) $(FLOW_SCRIPTS)/scan_en_paths.tcl
+	mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	DEF_FILE=$(PNR_DIR)/final.def SPEF_FILE=$< SDC_FILE=$(SCAN_EN_SDC) VIEW_LIB_FILES="$(VIEW_LIB_FILES_$*)" \
+	SLACK_LIMIT=$(SCAN_EN_SLACK_LIMIT) ENDPOINTS_FILE=$(PNR_DIR)/reports/scan_en_$*_endpoints.tsv \
+	TREE_FILE=$(PNR_DIR)/reports/scan_en_$*_tree.tsv SUMMARY_FILE=$@.tmp \
+	$(OPENROAD) -threads $(NUM_CORES) -no_init -no_splash -exit -log $(PNR_DIR)/logs/scan_en_$*.log \
+	$(FLOW_SCRIPTS)/scan_en_paths.tcl && mv $@.tmp $@
+
+pnr-scan-en: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/reports/scan_en_$(corner).txt)

@@ -15,7 +15,7 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VT), \
     $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) \
     $(LIB_DIR)/fakeram7_256x256.lib $(LIB_DIR)/fakeram_256x128.lib
 
-.PHONY: synth eqcheck
+.PHONY: synth equivalence
 
 # synthesis
 synth: $(SYNTH_NETLIST)
@@ -28,9 +28,9 @@ $(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SYNTH_SDC)
 	grep "FLOW-040" $(SYNTH_DIR)/synth.log
 
 # equivalence of the synthesized netlist with the RTL, run in the real folder behind the build link
-EQCHECK_DIR = $(realpath build)/eqcheck
+EQCHECK_DIR = $(realpath build)/equivalence
 
-eqcheck: $(SYNTH_NETLIST)
+equivalence: $(SYNTH_NETLIST)
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in
 	gatesyn ref --top kyllini_sde -G CANDIDATES=$(CANDIDATES) $(addprefix --lib ,$(SYNTH_LIBS)) \
