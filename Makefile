@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/kyllini_sde.toml
 ECO_CONFIG := signoff/kyllini_sde_eco1.toml
+ECO2_CONFIG := signoff/kyllini_sde_eco2.toml
 VECTORS := build/vectors
 PYTHON ?= python3
 
@@ -12,9 +13,11 @@ include tools/checks.mk
 include formal/proofs.mk
 include tools/lockstep.mk
 include tools/eco.mk
+include tools/eco2.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
+	signoff-1.0 signoff-1.1 signoff-1.3 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
+	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
 	views-spef clean
 
 help:
@@ -22,19 +25,23 @@ help:
 	@echo "make model-test   unit tests of the reference model"
 	@echo "make bench        sign-off checks lock, design, bench and mutants"
 	@echo "make synth        synthesis to build/synth"
-	@echo "make eqcheck      equivalence of the synthesized netlist with the RTL"
+	@echo "make equivalence  equivalence of the synthesized netlist with the RTL"
 	@echo "make pnr-place    floorplan, power grid, scan and placement to build/pnr"
 	@echo "make proofs       property checks and side-by-side mutant benches (not in CI)"
 	@echo "make eco-proofs   the same on the release 1.1 sources"
 	@echo "make ci           what CI runs"
 	@echo "make eco-bench    release 1.1: sign-off checks lock, design, bench, coverage and mutants of the patched sources"
 	@echo "make eco-final    release 1.1: the ECO on the release 1.0 layout, to build/eco/pnr"
-	@echo "make signoff      release 1.0 and then release 1.1 from RTL to GDS, each with the sign-off command"
+	@echo "make eco2-final   release 1.3: the scan_en hold ECO on the release 1.1 layout, to build/eco2/pnr"
+	@echo "make eco2-paths   release 1.3: the added cells and the slack through each"
+	@echo "make eco2-start-paths, eco2-scan-en   scan_en paths of the release 1.1 and 1.3 layouts at every corner"
+	@echo "make signoff      release 1.0 from RTL to GDS, then releases 1.1 and 1.3 by ECO, each with the sign-off command"
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with sign-off's recorded slack"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
 	@echo "make views-spef   the hand-off SPEF against a sign-off run's extraction of the same layout"
 	@echo "make eco-views, eco-views-check, eco-views-doc, eco-views-spef   the same for release 1.1, from the ECO layout"
+	@echo "make eco2-views, eco2-views-check, eco2-views-doc, eco2-views-spef   the same for release 1.3"
 	@echo "make cell-kinds   placed cells of the final layout by kind"
 
 # test vectors
@@ -63,7 +70,7 @@ placed-check: pnr-place
 eco-bench: vectors eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_eco_bench
 
-ci: model-test bench eco-bench synth eqcheck pnr-place pnr-gate early placed-check
+ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
@@ -71,13 +78,15 @@ ci: model-test bench eco-bench synth eqcheck pnr-place pnr-gate early placed-che
 # passed.
 SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
 ECO_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco1/report.json
+ECO2_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco2/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
 
 signoff: vectors
-	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; \
-	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT))"; \
+	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
+	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
+	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT))"; \
 	exit $$status
 
 signoff-1.0: vectors
@@ -100,14 +109,33 @@ signoff-1.1: vectors
 	echo "make signoff-1.1: verdict $${verdict:-missing in $(ECO_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
+# Release 1.3: the scan_en hold ECO on the release 1.1 layout, signed off with scan_en timed in shift; then the own
+# checks, the added cells against their committed list, and worst slack before and after the ECO from sign-off's
+# figures (the release 1.3 configuration on the release 1.1 layout, runs/signoff_eco2_on_release_1.1.txt)
+signoff-1.3: vectors
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-final
+	$(MAKE) eco2-final eco2-timing eco2-paths eco2-layout-image
+	rm -f $(ECO2_SIGNOFF_REPORT)
+	signoff run $(ECO2_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k eco2-added-check eco2-checks eco2-slack-compare; checks=$$?; \
+	verdict=$(call verdict,$(ECO2_SIGNOFF_REPORT)); \
+	echo "make signoff-1.3: verdict $${verdict:-missing in $(ECO2_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# worst slack of each mode and corner before and after the release 1.3 ECO, in sign-off's timer
+eco2-slack-compare:
+	$(PYTHON) scripts/eco_slack_compare.py --before runs/signoff_eco2_on_release_1.1.txt --after $(ECO2_SIGNOFF_REPORT) \
+	  --tolerance-ps $(ECO2_FUNC_TOLERANCE)
+
 # the cells that the ECO took out, as the configuration's [frozen] exceptions name them
 eco-frozen-check: $(ECO_PNR_DIR)/7_1_eco_patch.odb
 	$(PYTHON) scripts/eco_frozen.py compare --removed $(ECO_PNR_DIR)/7_1_removed_cells.txt \
 		--toml signoff/kyllini_sde_eco1.removed.toml
 
-# hand-off views of release 1.1, from the ECO layout, and the layout tables of doc/integration.rst from them
-# doc/ describes the release 1.1 layout, so only its readback compares the tables of doc/views
-ECO_VIEWS = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco1 VIEWS_DOC_CHECK=1 \
+# hand-off views of release 1.1, from the ECO layout; doc/ describes the release 1.3 layout, so the tables of
+# doc/views are compared by the release 1.3 readback alone
+ECO_VIEWS = PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco1 \
 	-o $(ECO_PNR_DIR)/final.odb
 
 eco-views: eco-final
@@ -121,6 +149,34 @@ eco-views-doc:
 
 eco-views-spef: eco-final
 	$(MAKE) views-spef $(ECO_VIEWS)
+
+# hand-off views of release 1.3, from its ECO layout, with its own shift constraints, which time scan_en, and the
+# layout tables of doc/integration.rst from them
+ECO2_VIEWS = PNR_DIR=$(ECO2_PNR_DIR) VIEWS_DIR=$(ECO2_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_eco2 VIEWS_DOC_CHECK=1 \
+	VIEW_SDC_shift=$(ECO2_SDC_shift) HANDOFF_FREED_shift= VIEWS_TIMED_shift=scan_en -o $(ECO2_PNR_DIR)/final.odb
+
+eco2-views: eco2-final
+	$(MAKE) views $(ECO2_VIEWS)
+
+eco2-views-check: eco2-final eco2-timing
+	$(MAKE) views-check $(ECO2_VIEWS)
+
+eco2-views-doc:
+	$(MAKE) views-doc $(ECO2_VIEWS)
+
+eco2-views-spef: eco2-final
+	$(MAKE) views-spef $(ECO2_VIEWS)
+
+# the own checks on the release 1.3 layout; its netlist and sources are those of release 1.1
+eco2-checks: $(ECO2_PNR_DIR)/final.lef $(ECO2_PNR_DIR)/final.spef
+	$(MAKE) -k checks PNR_DIR=$(ECO2_PNR_DIR) CHECKS_DIR=$(ECO2_DIR)/checks SCAN_DB=$(ECO2_PNR_DIR)/final.odb \
+		RTL_FILES="$(ECO_RTL_FILES)" RESET_NETLIST=$(ECO_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def
+
+# the cells that the release 1.3 ECO added, against the committed list
+eco2-added-check: $(ECO2_PNR_DIR)/reports/eco_paths.rpt
+	grep -v '^#' eco/scan_en.added.txt | diff - $(ECO2_PNR_DIR)/added_cells.txt || \
+	  { echo "FAIL eco2: the added cells differ from eco/scan_en.added.txt"; exit 1; }
+	@echo "PASS eco2: $$(wc -l < $(ECO2_PNR_DIR)/added_cells.txt) added cells as eco/scan_en.added.txt lists"
 
 # make proofs on the patched sources, in a tree whose rtl/ and tb/ are the patched copies; formal/ is copied too,
 # since its tasks reach the RTL and their run folders by relative paths
@@ -146,13 +202,15 @@ views: pnr-views
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_RECORD_NAME ?= kyllini_sde
+# ports whose budget in shift the readback judges in the netlist and in the Liberty view
+VIEWS_TIMED_shift ?=
 
 # The tables of doc/views are compared after a failed readback too, from the results that it wrote.
 views-check: pnr-views pnr-timing
 	status=0; \
 	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
 		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --sources $(PNR_DIR)/views \
-		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
+		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" --timed shift "$(VIEWS_TIMED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
 		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME) || status=1; \
 	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS) || status=1;) \
 	exit $$status

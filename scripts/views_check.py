@@ -14,6 +14,8 @@ REPORT_TOLERANCE = 1.0
 MODEL_TOLERANCE = 1.0
 TREE_TOLERANCE = 3.0
 SIGNOFF_TOLERANCE = 1.0
+# the corners at which the views' worst slack is judged against the recorded sign-off run
+SIGNOFF_CORNERS = ("ss", "ff")
 
 REPORT_CORNER = {"slow": "ss", "fast": "ff"}
 
@@ -359,6 +361,8 @@ def main():
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--freed", nargs=2, action="append", default=[], metavar=("MODE", "PORTS"),
                         help="ports that the hand-off SDC of a mode leaves free where sign-off holds them constant")
+    parser.add_argument("--timed", nargs=2, action="append", default=[], metavar=("MODE", "PORTS"),
+                        help="ports that the constraints of a mode time and whose budget is judged in each view")
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", default="sta")
@@ -368,6 +372,7 @@ def main():
     os.makedirs(args.work, exist_ok=True)
     libs = {corner: files.split() for corner, files in args.libs}
     freed = {mode: ports.split() for mode, ports in args.freed}
+    timed = {mode: ports.split() for mode, ports in args.timed}
     items = []
     results = {"corners": list(libs), "modes": args.modes}
     try:
@@ -473,7 +478,7 @@ def main():
 
         # the recorded sign-off run's worst setup and hold of each mode at SS and FF
         record = f"signoff_{args.record_name}.txt"
-        signoff = read_signoff_record(os.path.join(args.runs, record), args.modes, ["ss", "ff"])
+        signoff = read_signoff_record(os.path.join(args.runs, record), args.modes, SIGNOFF_CORNERS)
         for (check, mode, corner), figure in sorted(signoff.items()):
             key = f"{corner}.{mode}"
             if key not in flat:
@@ -481,9 +486,13 @@ def main():
             held = check in flat[key]["held"]
             mine = flat[key]["held" if held else "worst"][check]
             scope = f" without the paths from {', '.join(freed[mode])}, which sign-off holds constant" if held else ""
+            # SS and FF are judged. A TT line of the excerpt is shown beside them: at TT the views' port budgets
+            # count from another reference register than sign-off's (runs/views_readback.rst, Release 1.3).
+            judged = corner in SIGNOFF_CORNERS
             items.append((f"worst {check} as in the recorded sign-off run, {key}",
-                          abs(mine - figure) <= SIGNOFF_TOLERANCE,
-                          f"views {mine:.3f} ps{scope}, runs/{record} {figure:.3f} ps"))
+                          abs(mine - figure) <= SIGNOFF_TOLERANCE if judged else None,
+                          f"views {mine:.3f} ps{scope}, runs/{record} {figure:.3f} ps"
+                          + ("" if judged else f", {mine - figure:+.3f} ps, shown and not judged")))
 
         # the freed ports at their hand-off budget, which no sign-off run times
         for key, result in flat.items():
@@ -494,6 +503,18 @@ def main():
                               all(value is not None and value >= 0 for value in slacks.values()),
                               f"setup {slacks['setup']} ps, hold {slacks['hold']} ps"
                               + (f" at {entry['hold_endpoint']}" if "hold_endpoint" in entry else "")))
+
+        # ports that the hand-off constraints time where an earlier release held them constant, at their budget in
+        # the flat netlist and in the Liberty view
+        for key in flat:
+            for port in timed.get(key.split(".")[1], ()):
+                for label, session in (("netlist", flat[key]), ("Liberty view", model[key])):
+                    entry = session["ports"].get(port, {})
+                    slacks = {check: entry.get(check) for check in ("setup", "hold")}
+                    items.append((f"{port} meets its budget in the {label}, {key}",
+                                  all(value is not None and value >= 0 for value in slacks.values()),
+                                  f"setup {slacks['setup']} ps, hold {slacks['hold']} ps"
+                                  + (f" at {entry['hold_endpoint']}" if "hold_endpoint" in entry else "")))
 
         # the Liberty view against the flat netlist
         trees = {}

@@ -3,8 +3,11 @@ set clock_tree_built 1
 source $::env(FLOW_SCRIPTS)/load.tcl
 source $::env(FLOW_SCRIPTS)/report.tcl
 
-# the guide inputs against their budget itself, as sign-off times them
-set_input_delay {*}[at_mean_arrival clk] -max $::env(ECO_GUIDE_INPUT_DELAY) [get_ports {lum_tuser* lum_tvalid}]
+# the guide inputs against their budget itself, as sign-off times them (release 1.1, whose SDC_FILE is the
+# flow's); release 1.3 leaves ECO_GUIDE_INPUT_DELAY empty and reads its own shift constraints
+if {$::env(ECO_GUIDE_INPUT_DELAY) ne ""} {
+  set_input_delay {*}[at_mean_arrival clk] -max $::env(ECO_GUIDE_INPUT_DELAY) [get_ports {lum_tuser* lum_tvalid}]
+}
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 
 # worst setup and hold through the output of every cell that the ECO added

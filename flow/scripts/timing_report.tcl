@@ -8,7 +8,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 read_db $::env(IN_DB)
 read_spef $::env(SPEF_FILE)
 set clock_tree_built 1
-read_sdc constraints/$::env(DESIGN_NAME).$mode.sdc
+# a release may give a mode other constraints (MODE_SDC_<mode>)
+set sdc constraints/$::env(DESIGN_NAME).$mode.sdc
+if {[info exists ::env(MODE_SDC_$mode)] && $::env(MODE_SDC_$mode) ne ""} {
+  set sdc $::env(MODE_SDC_$mode)
+}
+read_sdc $sdc
 set_propagated_clock [all_clocks]
 
 set check [expr {$corner eq "fast" ? "min" : "max"}]
