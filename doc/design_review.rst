@@ -178,3 +178,32 @@ design already answers are kept with the reason, since the description of the ch
      - Text changed in all three. The latency of a beat that waits for a table is given from the cycle in which the
        table becomes ready.
      - Review of the documents
+
+Release 1.3 change
+------------------
+
+Release 1.2 timed ``scan_en`` in ``shift`` in the hand-off views, which the sign-off modes of releases 1.0 and 1.1
+hold constant, and found one finding that R10's fix had left open. Release 1.3 mends it in the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - Timed at the scan ports' budget, a ``scan_en`` change counted from the mean ``pclk`` arrival reaches the
+       registers behind the blur lanes' clock gates, clocked about 120 ps later on ``clk``, over the shortest
+       branches of its tree: hold at FF missed by 13.9 ps on 256 ``SE`` pins. The flow's SDC excepts ``scan_en``
+       from hold (R10) and the sign-off modes hold it by case analysis, so neither the layout's hold repair nor
+       sign-off saw these paths.
+     - medium
+     - Release 1.3: a delay cell at the head of each of the two ``scan_en`` branches short of 8 ps at FF (HB3xp67
+       and HB1xp67), placed beside the branch buffer on the release 1.1 layout. The release 1.3 ``shift``
+       constraints time ``scan_en`` at its budget, so sign-off judges it.
+     - Whole sign-off run of release 1.3 (``runs/signoff_kyllini_sde_eco2.txt``, hold in ``shift`` at FF), its
+       configuration failing on the release 1.1 layout (``runs/signoff_eco2_on_release_1.1.txt``),
+       ``make eco2-views-check`` (``scan_en`` in the netlist and the ``shift`` Liberty views), ``runs/eco2_scan_en.rst``

@@ -25,8 +25,7 @@ layout. The LEF abstract's outline and pins are identical to release 1.0's, byte
 a few rectangles on M3 to M7 and on the implant layers, where the ECO placed cells and routed nets again, so a chip
 floorplan made with the release 1.0 abstract takes release 1.1 unchanged. The ECO added 19 cells and removed 5 in
 slice, tile control and the result table crossbar, and routed 26 nets again. The GDS, netlist, SPEF and Liberty views
-are therefore new and must replace those of release 1.0. The port timing below is measured again on the release 1.1
-views.
+are therefore new and must replace those of release 1.0.
 
 Release 1.2
 -----------
@@ -36,6 +35,20 @@ constraints time every register (see `Scan`_), there is a Liberty view for each 
 views`_), and the SPEF comes from the extractor of the sign-off flow, so that a flat chip run reproduces the block's
 sign-off slack (see `Hand-off views`_). The reset pins' bound is given as a chip constraint under `Clocks and
 resets`_. The files of release 1.1 must be replaced by these, with the new Liberty file names.
+
+Release 1.3
+-----------
+
+Release 1.3 is an ECO on the routed layout of release 1.1 (``runs/eco2_scan_en.rst``). Release 1.2 timed ``scan_en``
+in ``shift`` for the first time and found a hold miss at FF behind the blur lanes' clock gates. Release 1.3 adds two
+delay cells at the heads of the two ``scan_en`` branches that reach those registers, routes the three nets at them
+again and changes nothing else: outline, pins and their order, supply straps, reserved M7 bands, clock tree and the
+place of every existing cell are those of release 1.1, and its sign-off configuration holds them frozen against the
+release 1.1 layout. Its ``shift`` constraints (``constraints/kyllini_sde_eco2.shift.sdc``) time ``scan_en`` at the
+scan ports' budget, so that the block's sign-off judges it, and ``scan_en`` needs nothing from the chip beyond its
+budget (see `Scan`_). The LEF abstract's outline and pins are those of release 1.1. The GDS, netlist, SPEF, LEF and
+Liberty views are new and replace those of releases 1.1 and 1.2. The layout figures and port timing below are
+measured on the release 1.3 views.
 
 Pins
 ----
@@ -58,8 +71,8 @@ straps at x = |vdd_first| um (left edges). The chip's power grid connects to the
 
 The block's share of the static IR budget is 3% of the supply on each rail at the typical corner (0.7 V), which is
 21 mV, as set in :doc:`plan`, section "Layers and power". The chip's grid above the M9 straps has its own share. The
-whole sign-off run of release 1.1 (``runs/signoff_kyllini_sde_eco1.txt``) found the following drop inside the block,
-the same as release 1.0's to the figures shown. It rests on the SRAM macros' typical-only power views and is an
+whole sign-off run of release 1.3 (``runs/signoff_kyllini_sde_eco2.txt``) found the following drop inside the block,
+the same as releases 1.0 and 1.1 to the figures shown. It rests on the SRAM macros' typical-only power views and is an
 estimate.
 
 .. list-table::
@@ -151,23 +164,24 @@ length and inversion of each chain come from the layout and are listed by ``make
 through every chain of the final netlist in simulation. The capture cycle with ``scan_en`` at 0 is timed by the
 ``func`` constraints.
 
-The source ``shift`` constraints hold ``scan_en`` at 1 by case analysis. In OpenSTA with the kit's Liberty that
-constant makes the condition of the clock gate's conditional ``CLK`` to ``GCLK`` fall arc true, and the timer then
-disables the gate's unconditional arc, which is the only one that passes the rising edge. The registers behind the
-39 clock gates would then get no clock, and a ``shift`` session would leave them untimed without a warning. The
-hand-off ``shift`` SDC therefore leaves ``scan_en`` free and gives it the scan ports' 1 ns budget against both
-clocks (``constraints/kyllini_sde.shift.handoff.sdc``). Every register is then timed, and so is ``scan_en`` at each
-scan flip-flop and clock gate. Both data inputs of a scan flip-flop are timed, as in the block's sign-off, which
-disables only the conditional arcs of ``D``. The readback counts the timed ``D`` and ``SI`` pins of every register in
-each session and fails on any that is not timed (``runs/views_readback.rst``).
+The ``shift`` constraints of releases 1.0 and 1.1 hold ``scan_en`` at 1 by case analysis. In OpenSTA with the kit's
+Liberty that constant makes the condition of the clock gate's conditional ``CLK`` to ``GCLK`` fall arc true, and the
+timer then disables the gate's unconditional arc, which is the only one that passes the rising edge. The registers
+behind the 39 clock gates would then get no clock, and a ``shift`` session would leave them untimed without a
+warning. The ``shift`` constraints of release 1.3 (``constraints/kyllini_sde_eco2.shift.sdc``) therefore leave
+``scan_en`` free and give it the scan ports' 1 ns budget against both clocks, as the hand-off views of release 1.2
+did. Every register is then timed, and so is ``scan_en`` at each scan flip-flop and clock gate. Both data inputs of a
+scan flip-flop are timed, as in the block's sign-off, which disables only the conditional arcs of ``D``. The readback
+counts the timed ``D`` and ``SI`` pins of every register in each session and fails on any that is not timed
+(``runs/views_readback.rst``).
 
-Sign-off never times ``scan_en``, since it holds it constant. At its hand-off budget ``scan_en`` meets setup with
-nearly 3 ns to spare at every corner and hold at SS (+45.0 ps) and TT (+11.1 ps), but misses hold at FF by 13.9 ps,
-at the ``SE`` pin of ``blur.g_lane[1].g_field[0].current[8]``, whose clock comes late through its lane's clock gate.
-The layout is frozen in this release, so the chip must hold ``scan_en`` stable for at least 14 ps after the rising
-edge of ``clk`` at the mean arrival given under `Constraints`_, a minimum input delay of +14 ps in place of 0. The
-worst slack of each port group in ``shift``, from the flat view and, in parentheses, from the ``shift`` Liberty view,
-is:
+Timed at its budget, ``scan_en`` missed hold at FF by 13.9 ps on the release 1.1 layout, at registers behind the
+blur lanes' clock gates, whose clock arrives about 120 ps after the ``pclk`` edge that the budget counts from
+(``runs/eco2_scan_en.rst``). Release 1.3 delays the two branches of the ``scan_en`` tree that reach them, and its
+sign-off times ``scan_en`` in ``shift``: the worst ``scan_en`` hold is +12.7 ps at FF, +40.3 ps at TT and +83.8 ps at
+SS, and its setup has more than 2.8 ns to spare at every corner. The chip needs to hold ``scan_en`` only to its
+budget, a minimum input delay of 0 ps from the mean clock arrival given under `Constraints`_. The worst slack of each
+port group in ``shift``, from the flat view and, in parentheses, from the ``shift`` Liberty view, is:
 
 .. include:: views/port_timing_shift.inc
 
@@ -212,7 +226,7 @@ in :doc:`plan`, section "Timing budgets". The hand-off SDC writes each as a plai
    * - ``scan_en``
      - ``clk`` and ``pclk``
      - 0 by case analysis
-     - 1 ns in the hand-off SDC
+     - 1 ns
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF. The table below gives the worst
 slack of each port group at these budgets in ``func``, setup and hold, from the flat view with its SPEF and, in
@@ -225,10 +239,10 @@ Constraints
 
 The constraints of the block count each budget from the register nearest the mean clock arrival, a figure that only
 the layout gives. The hand-off SDC, one file for each mode and corner, is plain SDC written by
-``scripts/plain_sdc.py`` from ``constraints/kyllini_sde.func.sdc`` and ``constraints/kyllini_sde.shift.sdc``. The
-clocks, case analysis, drive, load, derates and exceptions are those of the source, except that ``shift`` leaves out
-the case analysis on ``scan_en`` and adds the lines of ``constraints/kyllini_sde.shift.handoff.sdc`` (see `Scan`_).
-Sign-off reads the source files alone. Each port delay is the budget plus
+``scripts/plain_sdc.py`` from ``constraints/kyllini_sde.func.sdc`` and ``constraints/kyllini_sde_eco2.shift.sdc``,
+the source files that the release 1.3 sign-off reads. The clocks, case analysis, drive, load, derates and exceptions
+are those of the source. (The views of releases 1.0 and 1.1 are made from ``constraints/kyllini_sde.shift.sdc``,
+without its case analysis on ``scan_en`` and with the lines of ``constraints/kyllini_sde.shift.handoff.sdc`` added.) Each port delay is the budget plus
 the measured arrival at an input, and the budget minus it at an output. A ``-max`` delay takes the reference
 register's late arrival and a ``-min`` delay its early one, which is how the source's ``-reference_pin`` delays are
 timed. A comment above the first delay of each clock gives the mean arrival, the reference register and both
@@ -311,9 +325,10 @@ Rebuilding the views
 --------------------
 
 The views and this document's layout figures are rebuilt from the final layout as follows. The commands below
-take the release 1.0 layout in ``build/pnr``. The figures of this document are those of release 1.1, made by the
-same commands with the ``eco-`` prefix (``make eco-views``, ``make eco-views-check``, ``make eco-views-doc``) from the
-ECO layout in ``build/eco/pnr`` into ``build/eco/views``, compared with the recorded release 1.1 sign-off run.
+take the release 1.0 layout in ``build/pnr``. The figures of this document are those of release 1.3, made by the
+same commands with the ``eco2-`` prefix (``make eco2-views``, ``make eco2-views-check``, ``make eco2-views-doc``)
+from its layout in ``build/eco2/pnr`` into ``build/eco2/views``, compared with the recorded release 1.3 sign-off run.
+The ``eco-`` prefix makes those of release 1.1 from ``build/eco/pnr``.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +342,7 @@ ECO layout in ``build/eco/pnr`` into ``build/eco/views``, compared with the reco
      - reads every view back in fresh sessions, the LEF and GDS in KLayout, and the netlist, SPEF, Liberty and SDC
        in OpenSTA, one session for each mode and corner. It compares them with each other and with the recorded
        sign-off run, notes the flow's timing reports beside them, writes ``build/views/check/results.json``, and
-       for release 1.1 fails if ``doc/views`` no longer matches the views.
+       for release 1.3 fails if ``doc/views`` no longer matches the views.
    * - ``make views-doc``
      - writes the tables and figures of ``doc/views`` from the LEF, the DEF and the readback
    * - ``make views-spef``

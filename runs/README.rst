@@ -223,6 +223,28 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_eco1.txt``, ``signoff_kyllini_sde.txt``
+   * - release 1.3 configuration (``scan_en`` timed in ``shift``) on the release 1.1 layout, timing checks only
+       (SIGNOFF FAIL: hold in ``shift`` at FF)
+     - 28c9d33
+     - sign-off
+     - +31.6 ps
+     - 0
+     - -13.9 ps
+     -
+     -
+     - 327.9 x 205.2 um
+     - ``signoff_eco2_on_release_1.1.txt``, ``scan_en_ff_release_1.1.txt``
+   * - release 1.3 ECO, two delay cells on the ``scan_en`` branches, whole sign-off, recorded (SIGNOFF PASS,
+       ``frozen`` against release 1.1)
+     - 28c9d33
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.8 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_eco2.txt``, ``eco2_scan_en.rst``, ``scan_en_ff_release_1.3.txt``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

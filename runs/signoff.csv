@@ -29,3 +29,18 @@ kyllini_sde_eco1,setup_slack_ns,0.031634
 kyllini_sde_eco1,synth_cells,50943
 kyllini_sde_eco1,timed_endpoints,75890
 kyllini_sde_eco1,wire_length_um,810637
+kyllini_sde_eco2,bench_slice_latency,5
+kyllini_sde_eco2,bench_tile_cycles,16385
+kyllini_sde_eco2,cell_area_um2,10739.7
+kyllini_sde_eco2,core_area_um2,67282.6
+kyllini_sde_eco2,die_area_um2,70147.3
+kyllini_sde_eco2,excepted_endpoints,124
+kyllini_sde_eco2,exceptions,33
+kyllini_sde_eco2,hold_slack_ns,0.002768
+kyllini_sde_eco2,max_delays_ns,0.84
+kyllini_sde_eco2,period_ns,0.8417
+kyllini_sde_eco2,power_mw,84.9562
+kyllini_sde_eco2,setup_slack_ns,0.031634
+kyllini_sde_eco2,synth_cells,50943
+kyllini_sde_eco2,timed_endpoints,93762
+kyllini_sde_eco2,wire_length_um,810638

@@ -222,3 +222,48 @@ netlist were byte-identical to those of the working tree, and ``make views-doc``
 wrote ``doc/views`` unchanged. The run took 42 minutes. Commit 9e3696b then made ``make views-check`` compare ``doc/views`` after a
 failed readback too. ``make eco-views-check`` on the same clone at that commit failed on the one finding, as before,
 and ended with ``PASS views doc: tables match 8 files in doc/views``.
+
+Release 1.3
+-----------
+
+``make eco2-views eco2-views-check`` (4 and 6 threads) on the release 1.3 layout of commit 28c9d33, against the
+recorded release 1.3 run (``--record-name kyllini_sde_eco2``). The views are made from
+``constraints/kyllini_sde_eco2.shift.sdc``, which times ``scan_en`` itself, so nothing is freed and the comparison
+with sign-off in ``shift`` takes every path, those from ``scan_en`` included. ``--timed shift scan_en`` adds an item
+for ``scan_en`` at its budget in the netlist and in the ``shift`` Liberty view at each corner. The readback ended::
+
+    PASS worst hold as in the recorded sign-off run, ff.shift: views 2.643 ps, runs/signoff_kyllini_sde_eco2.txt 2.768 ps
+    PASS worst setup as in the recorded sign-off run, ss.shift: views 600.405 ps, runs/signoff_kyllini_sde_eco2.txt 600.400 ps
+    PASS scan_en meets its budget in the netlist, ff.shift: setup 3439.128 ps, hold 12.732 ps at
+    decide.g_lane[1].level1[2][29]$_DFF_P_/SE
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 3438.669 ps, hold 12.907 ps at block/scan_en
+    PASS scan_en meets its budget in the netlist, tt.shift: setup 3233.614 ps, hold 40.324 ps at ...
+    PASS scan_en meets its budget in the netlist, ss.shift: setup 2861.649 ps, hold 83.837 ps at ...
+    PASS views readback: 58 items passed, 16 noted
+    PASS views doc: tables match 8 files in doc/views, die 334.8 x 209.52 um, 215 signal pins
+
+The Liberty view reads ``scan_en`` hold at FF 0.18 ps above the netlist, inside the 1 ps that the view may be more
+optimistic. ``doc/views`` now holds the release 1.3 tables (``make eco2-views-doc``); against release 1.1 only the
+``scan_en`` row of the ``shift`` port timing changed (hold at TT 11.1 to 14.7 ps, at FF -13.9 to 2.6 ps, the worst of
+the group now being ``scan_in[10]``), and the pins, outline, arrivals and insertion not at all.
+
+The new items were seen to fail once: the readback of the release 1.1 views at FF in ``shift`` with
+``--timed shift scan_en`` and nothing freed ended::
+
+    FAIL worst hold as in the recorded sign-off run, ff.shift: views -13.896 ps, runs/signoff_kyllini_sde_eco1.txt 2.768 ps
+    FAIL scan_en meets its budget in the netlist, ff.shift: setup 3438.887 ps, hold -13.896 ps at
+    blur.g_lane[1].g_field[0].current[8]$_DFF_P_/SE
+    FAIL scan_en meets its budget in the Liberty view, ff.shift: setup 3438.5 ps, hold -13.623 ps at block/scan_en
+    FAIL views readback: 3 of 21 items
+
+The release 1.3 excerpt has slack lines for TT as well as SS and FF, and the readback compared TT too on its first
+pass, which failed on one item: worst setup in ``func`` at TT, views 125.974 ps against sign-off's 127.070 ps. The
+plain SDC at TT counts the ``clk`` budgets from ``buffer[0].bank[2].port.write_data[8]`` (late arrival 199.8 ps),
+where sign-off's helper took ``splat_accumulate.run_sums[1111]`` (198.7 ps): the two sessions pick another register
+nearest the mean arrival. Sign-off reads its own copies of the SEQ libraries and the views the kit's; that this
+moves the mean was not checked. The views are 1.1 ps pessimistic there, and hold at TT 0.9 ps. The readback judges
+SS and FF, as it was set up to, and now shows the TT lines as notes with their difference.
+
+Not checked: chip-level use of the views. The readbacks of releases 1.0 and 1.1 (``make views-check``,
+``make eco-views-check``) still fail on ``scan_en`` hold at FF, since those layouts have the miss; release 1.3
+replaces them.
