@@ -469,7 +469,11 @@ Every port is driven by a register and every output is driven by a register, so 
 the wire to the pin, which leaves about 480 ps of the core period for the pixel interface.
 
 The flow's SDC leaves ``scan_en`` free, so that repair sees shift paths, registers behind clock gates included, and
-the sign-off modes then hold it by case analysis. The Vt mix holds SLVT to at most 35% of the cells and RVT to at least
+the sign-off modes of releases 1.0 and 1.1 then hold it by case analysis. The flow's SDC also sets a hold false path
+from ``scan_en``, so the layout's hold repair never saw the ``scan_en`` paths themselves. From release 1.3 the
+``shift`` mode times ``scan_en`` at the scan ports' 1 ns budget against both clocks
+(``constraints/kyllini_sde_eco2.shift.sdc``), and the release 1.3 ECO mends its hold at FF
+(:doc:`design_review`, finding H1). The Vt mix holds SLVT to at most 35% of the cells and RVT to at least
 30%, by cell count after leakage recovery.
 
 RTL freeze
