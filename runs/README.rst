@@ -245,6 +245,17 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_eco2.txt``, ``eco2_scan_en.rst``, ``scan_en_ff_release_1.3.txt``
+   * - release 1.3 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, three releases (SIGNOFF
+       PASS three times, record compared), then the release 1.3 views and their readback
+     - 0657932
+     - sign-off
+     - +31.6 ps
+     - 0
+     - +2.8 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_eco2.txt``, ``views_readback.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -264,6 +264,12 @@ nearest the mean arrival. Sign-off reads its own copies of the SEQ libraries and
 moves the mean was not checked. The views are 1.1 ps pessimistic there, and hold at TT 0.9 ps. The readback judges
 SS and FF, as it was set up to, and now shows the TT lines as notes with their difference.
 
+Release run of release 1.3: on the clean clone of commit 0657932 after ``make signoff SIGNOFF_ARGS=--release``,
+``make eco2-views eco2-views-check`` read back 58 items passed and 16 noted, with the same figures, and ``PASS views
+doc: tables match 8 files in doc/views``. ``make eco2-views-spef`` passed against that run's extraction, and
+``make eco2-views-doc`` left ``doc/views`` unchanged. The Liberty views, plain SDC, netlist and LEF were
+byte-identical to those of the working tree, and the SPEF differed only in its date line.
+
 Not checked: chip-level use of the views. The readbacks of releases 1.0 and 1.1 (``make views-check``,
 ``make eco-views-check``) still fail on ``scan_en`` hold at FF, since those layouts have the miss; release 1.3
 replaces them.

@@ -17,9 +17,16 @@ scan ports' budget (`constraints/kyllini_sde_eco2.shift.sdc`), failed on the rel
 (`runs/signoff_eco2_on_release_1.1.txt`, hold in `shift` at FF -13.9 ps) and ended SIGNOFF PASS on the ECO layout
 (`runs/signoff_kyllini_sde_eco2.txt`). The hand-off views of release 1.3 read back with no failure, `scan_en` at its
 budget in the netlist and in the `shift` Liberty views included (`runs/views_readback.rst`). `signoff/pending` holds
-no row. The release 1.3 layout, its sign-off run and its views were made with the sources of commits 390b477 and
-28c9d33; the release run of `make signoff SIGNOFF_ARGS=--release` on a clean clone, which rebuilds and signs off
-releases 1.0, 1.1 and 1.3, has not been run on them yet.
+no row. The release 1.3 layout, its recorded sign-off run and its views were made with the sources of commits 390b477 and
+28c9d33. The release run, `make signoff SIGNOFF_ARGS=--release` on a clean clone of commit 0657932 beside the lock
+with an empty build folder and HOME (68 minutes), rebuilt release 1.0 and release 1.1 byte for byte and ended
+SIGNOFF PASS for them (29 and 30 checks, record 17 of 17 each). It then rebuilt the release 1.3 layout byte for byte
+(`runs/release_1.3_final_def.sha256`) and ended SIGNOFF PASS for it under the release bars (30 checks, with
+`frozen`, `lock`, `goals` and record 17 of 17). Every own check passed on each layout, the added-cell check and the
+slack comparison included. On the same clone, `make eco2-views eco2-views-check eco2-views-spef eco2-views-doc`
+read back 58 items passed and 16 noted, matched the SPEF to sign-off's extraction and left `doc/views` unchanged.
+The Liberty views, plain SDC, netlist and LEF were byte-identical to those of the working tree, and the SPEF differed
+only in its date line. The commits after 0657932 change only documents and records.
 
 Release 1.2 (commit 8e7af39) changed only the hand-off views of the release 1.1 layout: the `shift` constraints of the
 views time every register, there is a Liberty view for each mode and corner, and the SPEF equals sign-off's
