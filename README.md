@@ -9,7 +9,7 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die hol
 <img src="runs/kyllini_sde_eco2_layout.png" width="480" alt="Routed layout of release 1.3: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
 **Status: release 1.3, signed off with `scan_en` timed in `shift`; releases 1.0 and 1.1 stay buildable and signed
-off.** Release 1.3 is an ECO on the routed release 1.1 layout that mends the `scan_en` hold miss at FF which release
+off.** Release 1.3 is commit 418339b, which holds every one of its files and the record of its release run. It is an ECO on the routed release 1.1 layout that mends the `scan_en` hold miss at FF which release
 1.2 found in the hand-off views (`runs/eco2_scan_en.rst`). Two delay cells stand at the heads of the two `scan_en`
 branches that reach the late-clocked registers behind the blur lanes' and the banks' clock gates; nothing else in the
 layout changed. Its sign-off configuration (`signoff/kyllini_sde_eco2.toml`) times `scan_en` in `shift` against the
