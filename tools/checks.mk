@@ -94,6 +94,7 @@ check-utilization:
 SKEW_DB ?= $(PNR_DIR)/final.odb
 SKEW_SPEF ?= $(PNR_DIR)/final.spef
 SKEW_SDC ?= constraints/kyllini_sde.func.sdc
+SKEW_LIMITS ?= signoff/kyllini_sde.limits.toml
 SKEW_CORNERS ?= slow fast typical
 SKEW_DIR = $(CHECKS_DIR)/skew
 CORNER_LIBS_slow = $(SLOW_LIB_FILES)
@@ -108,7 +109,7 @@ check-port-skew:
 	    THREADS=$(CHECK_THREADS) REPORT_FILE=$(SKEW_DIR)/$(corner).tsv \
 	    $(LAYPNR_BATCH) -log $(SKEW_DIR)/$(corner).log scripts/port_clock_arrivals.tcl > /dev/null &&) true \
 	    || { echo "FAIL port clock skew: the timing sessions on $(SKEW_DB) stopped, see $(SKEW_DIR)"; exit 1; }
-	$(PYTHON) scripts/port_skew.py $(foreach corner,$(SKEW_CORNERS),$(corner)=$(SKEW_DIR)/$(corner).tsv) \
+	$(PYTHON) scripts/port_skew.py --limits $(SKEW_LIMITS) $(foreach corner,$(SKEW_CORNERS),$(corner)=$(SKEW_DIR)/$(corner).tsv) \
 	    $(if $(filter none,$(SKEW_SPEF)),--parasitics "no parasitics")
 
 # nothing of the block on the reserved M7 bands, and the abstract leaves them open

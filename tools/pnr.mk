@@ -3,6 +3,12 @@
 
 include flow/config.mk
 
+# a speed grade's own settings, read over the release's (flow/fast.mk for kyllini_sde_fast)
+GRADE_CONFIG ?=
+ifneq ($(GRADE_CONFIG),)
+include $(GRADE_CONFIG)
+endif
+
 LAYPNR       ?= /usr/local/bin/laypnr
 OPENROAD     ?= openroad
 PNR_DIR      ?= build/pnr
@@ -19,7 +25,7 @@ PNR_RUN = mkdir -p $(PNR_DIR)/logs && \
 	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(PNR_DIR)/logs/$(2).log $(FLOW_SCRIPTS)/$(3)
 
-STAGE_DEPS = flow/config.mk $(FLOW_SCRIPTS)/load.tcl $(PNR_TOOL_SETTINGS)
+STAGE_DEPS = flow/config.mk $(GRADE_CONFIG) $(FLOW_SCRIPTS)/load.tcl $(PNR_TOOL_SETTINGS)
 
 .PHONY: pnr-scan-en pnr-gate pnr-outline pnr-floorplan pnr-place pnr-cts pnr-route pnr-final pnr-timing pnr-views pnr-image \
 	pnr-layout-image pnr-clean
@@ -248,3 +254,22 @@ $(PNR_DIR)/reports/scan_en_%.txt: $(PNR_DIR)/handoff.spef $(PNR_DIR)/final.odb $
 	$(FLOW_SCRIPTS)/scan_en_paths.tcl && mv $@.tmp $@
 
 pnr-scan-en: $(foreach corner,$(VIEW_CORNERS),$(PNR_DIR)/reports/scan_en_$(corner).txt)
+
+# Endpoints of a saved stage (stem 3_3_detail_place and so on) under PATH_CLASS_LIMIT ps at SS, with the mode's
+# sign-off constraints, and their table by class of path (scripts/path_classes.py). Stages from the clock tree on
+# are timed with propagated clocks, and final with its extracted wires.
+PATH_CLASS_SDC   ?= constraints/$(DESIGN_NAME).func.sdc
+PATH_CLASS_LIMIT ?= 0
+
+$(PNR_DIR)/reports/classes_%.tsv: $(PNR_DIR)/%.odb $(PATH_CLASS_SDC) $(STAGE_DEPS) $(FLOW_SCRIPTS)/path_classes.tcl
+	mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	IN_DB=$< SDC_FILE=$(PATH_CLASS_SDC) SLACK_LIMIT=$(PATH_CLASS_LIMIT) ENDPOINTS_FILE=$@.tmp \
+	$(if $(filter 4_% 5_% 6_% final,$*),CLOCK_TREE_BUILT=1) $(if $(filter final,$*),SPEF_FILE=$(PNR_DIR)/final.spef) \
+	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit -log $(PNR_DIR)/logs/classes_$*.log \
+	$(FLOW_SCRIPTS)/path_classes.tcl > /dev/null && mv $@.tmp $@
+
+$(PNR_DIR)/reports/classes_%.txt: $(PNR_DIR)/reports/classes_%.tsv scripts/path_classes.py
+	$(PYTHON) scripts/path_classes.py --endpoints $< > $@
+	cat $@
+
+.PRECIOUS: $(PNR_DIR)/reports/classes_%.tsv
