@@ -14,9 +14,10 @@ include formal/proofs.mk
 include tools/lockstep.mk
 include tools/eco.mk
 include tools/eco2.mk
+include tools/fast.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 signoff-1.3 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
+	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
 	views-spef clean
 
@@ -70,7 +71,8 @@ placed-check: pnr-place
 eco-bench: vectors eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_eco_bench
 
-ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check
+ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check fast-equivalence fast-gate \
+	fast-early fast-placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
@@ -79,14 +81,16 @@ ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed
 SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
 ECO_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco1/report.json
 ECO2_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco2/report.json
+FAST_SIGNOFF_REPORT = build/signoff/kyllini_sde_fast/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
 
 signoff: vectors
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; \
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
-	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT))"; \
+	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT))"; \
 	exit $$status
 
 signoff-1.0: vectors
@@ -121,6 +125,20 @@ signoff-1.3: vectors
 	$(MAKE) -k eco2-added-check eco2-checks eco2-slack-compare; checks=$$?; \
 	verdict=$(call verdict,$(ECO2_SIGNOFF_REPORT)); \
 	echo "make signoff-1.3: verdict $${verdict:-missing in $(ECO2_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# Release 1.4: the speed grade kyllini_sde_fast, synthesized and laid out afresh from the release 1.1 sources in
+# the release 1.3 outline and pins, whose final DEF its [frozen] table reads; then its own checks
+signoff-1.4: vectors
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-final
+	$(MAKE) eco2-final
+	$(MAKE) fast-final fast-timing fast-layout-image
+	rm -f $(FAST_SIGNOFF_REPORT)
+	signoff run $(FAST_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k fast-checks; checks=$$?; \
+	verdict=$(call verdict,$(FAST_SIGNOFF_REPORT)); \
+	echo "make signoff-1.4: verdict $${verdict:-missing in $(FAST_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # worst slack of each mode and corner before and after the release 1.3 ECO, in sign-off's timer
@@ -202,6 +220,8 @@ views: pnr-views
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_RECORD_NAME ?= kyllini_sde
+# the folder of the layout tables that doc/integration.rst includes
+VIEWS_DOC_OUT ?= doc/views
 # ports whose budget in shift the readback judges in the netlist and in the Liberty view
 VIEWS_TIMED_shift ?=
 
@@ -223,7 +243,7 @@ views-spef: pnr-views
 
 # the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing
 VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.def --top $(DESIGN_NAME) \
-	--results $(VIEWS_CHECK_DIR)/results.json --out doc/views \
+	--results $(VIEWS_CHECK_DIR)/results.json --out $(VIEWS_DOC_OUT) \
 	--arrivals $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(PNR_DIR)/arrivals/$(corner).$(mode).tsv))
 
 views-doc:

@@ -246,6 +246,14 @@ report_clock_latency
 puts "after the tree:"
 report_timing_summary
 
+# useful skew at the input ports, where a setting names them
+if {[info exists ::env(PORT_SKEW_INPUTS)] && $::env(PORT_SKEW_INPUTS) ne ""} {
+  source $::env(FLOW_SCRIPTS)/port_skew.tcl
+  estimate_parasitics -placement
+  puts "after the port skew:"
+  report_timing_summary
+}
+
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 set before_hold [cell_count]
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

@@ -15,6 +15,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 # pins, so fill and wires stand.
 set setup_floor [expr {[sta::worst_slack -max] - $::env(LEAKAGE_TOLERANCE)}]
 set hold_floor [expr {[sta::worst_slack -min] - $::env(LEAKAGE_TOLERANCE)}]
+if {[info exists ::env(LEAKAGE_TNS_GUARD)] && $::env(LEAKAGE_TNS_GUARD)} {
+  set tns_floor [expr {[sta::total_negative_slack -max] - $::env(LEAKAGE_TOLERANCE)}]
+}
 lassign [leakage_mw] leakage_before cells_before
 puts [format "before recovery: TT leakage %.4f mW (cells %.4f mW), setup %.1f ps, hold %.1f ps" $leakage_before \
   $cells_before [sta::worst_slack -max] [sta::worst_slack -min]]

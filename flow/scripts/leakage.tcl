@@ -10,6 +10,9 @@ extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 # what it was (the flavours' pin loads differ a little)
 set setup_floor [expr {min(0.0, [sta::worst_slack -max] - $::env(LEAKAGE_TOLERANCE))}]
 set hold_floor [expr {min(0.0, [sta::worst_slack -min] - $::env(LEAKAGE_TOLERANCE))}]
+if {[info exists ::env(LEAKAGE_TNS_GUARD)] && $::env(LEAKAGE_TNS_GUARD)} {
+  set tns_floor [expr {[sta::total_negative_slack -max] - $::env(LEAKAGE_TOLERANCE)}]
+}
 lassign [leakage_mw] leakage_before cells_before
 puts [format "before recovery: TT leakage %.4f mW (cells %.4f mW), setup %.1f ps, hold %.1f ps" $leakage_before \
   $cells_before [sta::worst_slack -max] [sta::worst_slack -min]]

@@ -45,8 +45,14 @@ proc slack_base {} {
   return [expr {max(0.0, $::setup_floor)}]
 }
 
+# Where the caller also sets tns_floor, a round may not make the total negative setup slack worse either, so that
+# one class that misses does not lower the floor of every other path.
 proc timing_held {} {
-  return [expr {[sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor}]
+  set held [expr {[sta::worst_slack -max] >= $::setup_floor && [sta::worst_slack -min] >= $::hold_floor}]
+  if {$held && [info exists ::tns_floor]} {
+    set held [expr {[sta::total_negative_slack -max] >= $::tns_floor}]
+  }
+  return $held
 }
 
 # Cells move to the next slower flavour where their slack allows, in rounds
