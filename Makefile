@@ -220,8 +220,9 @@ views: pnr-views
 VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
 VIEWS_CHECK_DIR = $(VIEWS_DIR)/check
 VIEWS_RECORD_NAME ?= kyllini_sde
-# the folder of the layout tables that doc/integration.rst includes
+# the folder of the layout tables that doc/integration.rst includes, and the reset pins' bound (ps) that they share
 VIEWS_DOC_OUT ?= doc/views
+VIEWS_RESET_BOUND ?= 840
 # ports whose budget in shift the readback judges in the netlist and in the Liberty view
 VIEWS_TIMED_shift ?=
 
@@ -243,7 +244,7 @@ views-spef: pnr-views
 
 # the layout's figures in doc/integration.rst: outline, pins, supplies, bands, insertion and port timing
 VIEWS_DOC_ARGS = --lef $(VIEWS_DIR)/$(DESIGN_NAME).lef --def $(PNR_DIR)/final.def --top $(DESIGN_NAME) \
-	--results $(VIEWS_CHECK_DIR)/results.json --out $(VIEWS_DOC_OUT) \
+	--results $(VIEWS_CHECK_DIR)/results.json --out $(VIEWS_DOC_OUT) --reset-bound $(VIEWS_RESET_BOUND) \
 	--arrivals $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(PNR_DIR)/arrivals/$(corner).$(mode).tsv))
 
 views-doc:

@@ -229,10 +229,7 @@ def port_timing(results, sources, mode):
                                       rows)
 
 
-RESET_BOUND = 840.0
-
-
-def resets(results, sources):
+def resets(results, sources, bound):
     """The reset pins' bound, the block's share of it at each corner and what is left to the chip."""
     rows = []
     for pin, clock in (("rst_n", "clk"), ("presetn", "pclk")):
@@ -241,7 +238,7 @@ def resets(results, sources):
             if entry.get("setup") is None:
                 raise DocError(f"no bounded path from {pin} at {corner} in the readback")
             inside = entry["setup_arrival"]
-            rows.append([f"``{pin}``", f"``{clock}``", corner.upper(), f"{inside:.1f}", f"{RESET_BOUND - inside:.1f}"])
+            rows.append([f"``{pin}``", f"``{clock}``", corner.upper(), f"{inside:.1f}", f"{bound - inside:.1f}"])
     return mark(sources) + list_table(["Pin", "Released on", "Corner", "Pin to synchronizer (ps)",
                                        "Left to the chip (ps)"], rows)
 
@@ -270,6 +267,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the generated tables")
     parser.add_argument("--arrivals", nargs="+", required=True, help="clock arrival tables of the plain SDC")
     parser.add_argument("--check", action="store_true", help="compare with the folder instead of writing it")
+    parser.add_argument("--reset-bound", type=float, default=840.0,
+                        help="the constraints' bound on the reset pins (ps), shared between chip and block")
     args = parser.parse_args()
 
     try:
@@ -288,7 +287,7 @@ def main():
             "insertion.inc": insertion(results, [args.results]),
             "port_timing.inc": port_timing(results, [args.results], "func"),
             "port_timing_shift.inc": port_timing(results, [args.results], "shift"),
-            "resets.inc": resets(results, [args.results]),
+            "resets.inc": resets(results, [args.results], args.reset_bound),
             "arrivals.inc": arrivals(args.arrivals, args.arrivals),
         }
     except (OSError, DocError, KeyError, ValueError) as error:
