@@ -207,3 +207,62 @@ hold constant, and found one finding that R10's fix had left open. Release 1.3 m
      - Whole sign-off run of release 1.3 (``runs/signoff_kyllini_sde_eco2.txt``, hold in ``shift`` at FF), its
        configuration failing on the release 1.1 layout (``runs/signoff_eco2_on_release_1.1.txt``),
        ``make eco2-views-check`` (``scan_en`` in the netlist and the ``shift`` Liberty views), ``runs/eco2_scan_en.rst``
+
+Speed grade ``kyllini_sde_fast``
+--------------------------------
+
+The grade's section of the specification (:doc:`plan`, "Speed grade ``kyllini_sde_fast``") was reviewed before its
+first full layout by a reviewer who had no part in it and got only the requirements and the documents. The table
+keeps the findings, G1 to G5. The reviewer found no fault in the IR drop at the higher frequency, the SRAM read
+path, scan shift, hold at FF, the Vt cap and floor, leakage, or the tile rate and slice latency, which are counted
+in cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The guide port needs 56 ps at the tree and about 20 ps more for routing, and the useful skew at the
+       capturing registers is capped at 70 ps, of which the early clock under OCV keeps 66.5 ps. The review took
+       the mean clock arrival to be the port registers' mean, which would move 23 to 29 ps with them. The mean of
+       the port budgets is taken over every register of ``clk`` (about 17,800), so it moves by about 0.2 ps, but
+       the skew is bounded more tightly by sign-off's window for port registers (G2).
+     - high
+     - The skew stays within the window, and the rest comes from the repair: the grade's leakage recovery may not
+       add to the total negative slack (``LEAKAGE_TNS_GUARD``), so the paths that the skew and the repair meet stay
+       met, and the grade's synthesis takes the longest search and the speed goal. The RTL is unchanged.
+     - Attempts 1 to 4 of the run record "Speed grade" (``runs/fast_grade.rst``); whole sign-off run of the grade
+   * - G2
+     - The plan gave no limit for the skew at port registers. Sign-off holds every register on a port path within
+       5% of the period of the mean arrival, 37.9 ps at 757.5 ps, and a 70 ps delay takes a guide register well
+       past it. ``lum_tready`` is driven by one of the delayed registers, so its output path loses the same delay.
+     - medium
+     - ``PORT_SKEW_WINDOW`` (30 ps) bounds the delay at every corner; ``lum_tready`` and every other output is
+       timed at its budget in the flow and in sign-off.
+     - Sign-off ``clocks`` and ``slack``; ``make fast-checks`` (``check-port-skew``)
+   * - G3
+     - The grade's bound on the reset inputs and the crossings is 757 ps, and :doc:`integration` shares out 840 ps
+       between the chip and the block for release 1.3. The chip figures of the release grade leave the grade 83 ps
+       over its bound.
+     - medium
+     - :doc:`integration` gives the grade's bound and the block's own share, measured on the grade's layout.
+     - ``make fast-views-check`` (reset and crossing bounds in the views); sign-off ``sdc`` and ``slack``
+   * - G4
+     - :doc:`interface` gives the settings and status lag as about 70 core cycles. That figure comes from ``pclk``
+       periods and is 78 cycles at 757.5 ps.
+     - low
+     - :doc:`integration` gives the lag of the grade in nanoseconds. The testbench runs both grades' RTL with the
+       same clocks, so its bounds are unchanged.
+     - Review of the documents
+   * - G5
+     - The floorplan stage derives the outline from the netlist, so a larger netlist would move the die over the
+       71,640 um2 goal and every pin with it.
+     - low
+     - The grade keeps the release 1.3 outline script as it is (``make -o flow/outline.tcl``) and its
+       utilization is checked against the same target.
+     - ``make fast-placed-check``; sign-off ``frozen`` (outline, pins, pin order) and ``goals``

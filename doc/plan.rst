@@ -489,3 +489,173 @@ Release 1.1 (commit 1d07789) is a functional ECO on the layout of the frozen RTL
 ``make`` applies to a copy of ``rtl/``, so that the frozen RTL and its layout can be rebuilt as they are. The reason
 is the slice latency of a first guide beat inside another guide tile (`Slice latency`_). The outline is not derived
 again: the ECO keeps the release 1.0 outline, pins and placement.
+
+Speed grade ``kyllini_sde_fast``
+--------------------------------
+
+The speed grade ``kyllini_sde_fast`` is the function of release 1.1 (``rtl/`` with the patch in ``eco/``) at a core
+clock of 757.5 ps (1.320 GHz), 10% shorter than the release grade's 841.7 ps. It keeps the outline, pins and pin
+order of release 1.3, so that either grade fits the same slot of the chip. Every other target stands as above: the
+port budgets in ps, 25 ps of setup and 8 ps of hold uncertainty, 5% OCV, SS and FF, ``pclk`` at 100 MHz, shift at
+200 MHz, full scan, the Vt mix, 3% static IR drop per rail, M1 to M7 with a third of M7 reserved, the tile rate and
+the 7-cycle slice latency. It is synthesized and laid out afresh under ``build/fast``, with the settings of
+``flow/fast.mk`` over those of ``flow/config.mk`` and with its own constraints
+(``constraints/kyllini_sde_fast.*.sdc``). Its ``shift`` mode times ``scan_en`` as release 1.3's does, and its flow
+SDC times ``scan_en`` hold as well, so hold repair sees those paths.
+
+Clock budget
+~~~~~~~~~~~~
+
+A register-to-register path at SS loses the setup uncertainty, the capture flop's setup time, its launch flop's
+clock-to-output time and the part of the clock skew that OCV and placement leave. The figures below are read from
+the worst paths of the grade's first layout (run record "Speed grade", attempt 0) and of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release grade
+     - Speed grade
+   * - Period
+     - 841.7 ps
+     - 757.5 ps
+   * - Setup uncertainty
+     - 25 ps
+     - 25 ps
+   * - Setup time of a scan flop (SDFH, SS)
+     - 20 to 40 ps
+     - 20 to 40 ps
+   * - Clock-to-output of a scan flop (SS, RVT to SLVT, by load)
+     - 60 to 160 ps
+     - 60 to 160 ps
+   * - OCV on the clock, 5% of the unshared insertion less CRPR
+     - 10 to 25 ps
+     - 10 to 25 ps
+   * - OCV on the data, 5% of the path
+     - 20 to 30 ps
+     - 20 to 30 ps
+   * - Skew that lands on a path (crossbar launch late, port capture early)
+     - up to 58 ps
+     - up to 58 ps
+   * - Left for logic and wire, worst case of the rows above
+     - about 480 ps
+     - about 400 ps
+
+The clock tree's insertion at SS runs from 178 ps (the SRAMs, clocked early by design) to 283 ps (registers behind
+clock gates) in release 1.3. Port budgets count from the mean clock arrival, so a register that captures an input
+and is clocked before the mean loses the difference, and 5% OCV on its early clock against the reference register's
+late clock costs about 20 ps more. The port budgets leave the following inside the block after the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Budget outside
+     - Left inside, release grade
+     - Left inside, speed grade
+   * - ``pix_*``
+     - 340 ps
+     - 476.7 ps
+     - 392.5 ps
+   * - ``lum_*``
+     - 460 ps
+     - 356.7 ps
+     - 272.5 ps
+   * - ``dep_*``
+     - 380 ps
+     - 436.7 ps
+     - 352.5 ps
+
+Placed run of the release 1.1 netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make fast-baseline`` places the release 1.1 netlist with the release settings under the grade's flow SDC (the
+release floorplan, scan and placement stages, whose repair then aims at 757.5 ps) and times it at SS with the
+grade's sign-off SDC for ``func``. The first table is the placed design with ideal clocks, the second the same
+design after the clock tree and its repair (``build/fast/baseline/reports/classes_*.txt``, from
+``scripts/path_classes.py``). Classes without a row have no endpoint under the limit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class of path
+     - Placed: endpoints under 0 ps
+     - Placed: worst
+     - Placed: endpoints under +30 ps
+     - After the tree: endpoints under 0 ps
+     - After the tree: worst
+   * - guide port (``lum_*`` into slice)
+     - 35
+     - -50.3 ps
+     - 52
+     - 34
+     - -56.0 ps
+   * - blur lane arithmetic
+     - 0
+     - +15.6 ps
+     - 6
+     - 0
+     - above +30 ps
+   * - splat accumulate
+     - 0
+     - +27.7 ps
+     - 1
+     - 0
+     - above +30 ps
+   * - slice (weight step)
+     - 0
+     - +29.2 ps
+     - 1
+     - 0
+     - above +30 ps
+   * - macro reads into the blur window and the splat merge, decide, depth port, pixel port, crossings
+     - 0
+     - above +30 ps
+     - 0
+     - 0
+     - above +30 ps
+
+The layout tool's repair meets every class but the guide port at placement, much of it by resizing to LVT and
+SLVT: after the tree the release 1.1 netlist has 11.6% SLVT and 25.4% LVT cells. Routing cost the release grade 10
+to 30 ps on the crossbar paths, and leakage recovery takes back whatever slack the floor allows, so each class must
+gain:
+
+- guide port: 56 ps at the tree, and about 20 ps more for routing;
+- depth and pixel ports, blur lane arithmetic, splat accumulate and slice: the 10 to 30 ps that routing costs,
+  which the repair margins must hold in hand;
+- macro reads and crossings: nothing beyond that margin.
+
+Means
+~~~~~
+
+Each class gets the means that its paths call for.
+
+- Guide port. Every failing path runs from ``lum_tvalid`` or ``lum_tuser`` through 12 to 14 SLVT gates to a
+  register of slice (``lum_tready``, ``table_addr``, ``fetch_cell``, ``stale_release``, ``stage1``), and the
+  capturing registers are clocked about 22 ps before the mean (222 ps against 244.6 ps in attempt 0). The logic is
+  already SLVT and sized, so the gain comes from the clock tree: the registers that capture ``lum_*``, ``pix_*`` and
+  ``dep_tready`` get a later clock through buffers ahead of their clock pins (``flow/scripts/port_skew.tcl``,
+  ``PORT_SKEW_*`` in ``flow/fast.mk``). Each register asks for the delay that splits its slack evenly between the
+  input path and its own outgoing paths, at most 70 ps, and the repair after the tree then works on both sides.
+  Sign-off holds every register on a port path within 5% of the period (37.9 ps) of the mean arrival, so no
+  register is taken more than 30 ps past the mean at any corner, which leaves about 8 ps for the first skew
+  buffer's step and for routing. The mean itself is taken over every register of ``clk`` and moves by well under
+  1 ps.
+- Synthesis at the new period: the grade's flow SDC, which clocks ``clk`` at 757.5 ps and gives the guide start
+  and tag bits 60 ps less than their budget, as the release flow does.
+- Vt flavours. The cap leaves room: release 1.3 has 2.9% SLVT and 93.7% RVT cells, and the grade's first layout
+  4.7% SLVT and 92.6% RVT, against at most 35% SLVT and at least 30% RVT. The repair uses LVT and SLVT where it
+  needs them, and leakage recovery takes cells back to RVT only where slack stays above its floor. Recovery's floor
+  follows the worst slack, so a class that misses lets recovery slow every other path down to its level (attempt
+  0). In the grade a recovery round must also keep the total negative slack (``LEAKAGE_TNS_GUARD``), so that the
+  guide port, still short before routing in the flow's tighter SDC, does not lower the floor of the other classes.
+- Sizing and repair margins as in release 1.1: 20 ps past zero before routing, 30 ps in the routed ECO.
+- Placement of the bank-port and port registers, macro placement and orientation: unchanged, since the macro read
+  classes meet at placement with more than 30 ps.
+- RTL: no change is planned. The guide port paths are a candidate only if the clock tree and sizing cannot meet
+  them, shown by a placed run with those means applied.
+
+The grade closed with the clock tree and recovery means above and the release synthesis settings. Synthesis at the
+speed goal was tried and not kept, since it ended no better once routed (run record "Speed grade", attempts 0 to 4).
+No RTL change was needed.

@@ -256,6 +256,66 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_eco2.txt``, ``views_readback.rst``
+   * - speed grade at 757.5 ps: release 1.1 netlist placed with the release settings
+     - 50,943 cells
+     - placement, ideal clocks
+     - -50.3 ps
+     - -1,251 ps
+     -
+     -
+     -
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
+   * - speed grade, attempt 0: its own synthesis, release settings, flow
+     - 51,947 cells
+     - final
+     - -38.5 ps
+     - -920.6 ps
+     - +8.4 ps
+     - 26
+     - 0
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
+   * - speed grade, attempt 1: later clock at the guide registers, up to 70 ps, flow
+     - 51,947 cells
+     - final
+     - +5.8 ps
+     - 0
+     - +9.0 ps
+     - 15
+     - 0
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
+   * - speed grade, attempt 2: the same within 25 ps of the mean, timing checks only
+     - 51,947 cells
+     - sign-off
+     - -14.5 ps
+     - -48.7 ps
+     -
+     - 12
+     - 0
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
+   * - speed grade, attempt 3: 30 ps window, recovery held to the total negative slack, timing checks only
+     - 51,947 cells
+     - sign-off
+     - +1.9 ps
+     - 0
+     - +9.5 ps
+     - 3
+     - 0
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
+   * - speed grade, attempt 4: as attempt 3 with synthesis at the speed goal, timing checks only
+     - 51,835 cells
+     - sign-off
+     - -0.9 ps
+     - -0.9 ps
+     -
+     - 17
+     - 0
+     - 327.9 x 205.2 um
+     - ``fast_grade.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -44,3 +44,18 @@ kyllini_sde_eco2,setup_slack_ns,0.031634
 kyllini_sde_eco2,synth_cells,50943
 kyllini_sde_eco2,timed_endpoints,93762
 kyllini_sde_eco2,wire_length_um,810638
+kyllini_sde_fast,bench_slice_latency,5
+kyllini_sde_fast,bench_tile_cycles,16385
+kyllini_sde_fast,cell_area_um2,10992.3
+kyllini_sde_fast,core_area_um2,67282.6
+kyllini_sde_fast,die_area_um2,70147.3
+kyllini_sde_fast,excepted_endpoints,124
+kyllini_sde_fast,exceptions,33
+kyllini_sde_fast,hold_slack_ns,0.009463
+kyllini_sde_fast,max_delays_ns,0.757
+kyllini_sde_fast,period_ns,0.7575
+kyllini_sde_fast,power_mw,92.7703
+kyllini_sde_fast,setup_slack_ns,0.001913
+kyllini_sde_fast,synth_cells,51937
+kyllini_sde_fast,timed_endpoints,93762
+kyllini_sde_fast,wire_length_um,814822
