@@ -18,7 +18,8 @@ FAST_CONFIG      = signoff/kyllini_sde_fast.toml
 FAST_LIMITS      = signoff/kyllini_sde_fast.limits.toml
 
 .PHONY: fast-synth fast-equivalence fast-baseline fast-place fast-gate fast-early fast-placed-check fast-final \
-	fast-timing fast-classes fast-layout-image fast-checks fast-views fast-views-check fast-views-doc fast-views-spef
+	fast-timing fast-classes fast-layout-image fast-checks fast-views fast-views-check fast-views-doc fast-views-spef \
+	fast-scan-en
 
 # synthesis of the release 1.1 sources at the grade's period
 fast-synth: eco-sources
@@ -70,14 +71,15 @@ fast-checks: fast-final
 
 # hand-off views of the grade, with its own constraints; scan_en is timed in its shift constraints
 FAST_VIEWS = $(FAST_LAYOUT) VIEWS_DIR=$(FAST_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_fast VIEWS_DOC_CHECK=1 \
-	VIEWS_DOC_OUT=doc/views_fast \
+	VIEWS_DOC_OUT=doc/views_fast VIEWS_RESET_BOUND=757 VIEWS_SAME_PINS=$(ECO2_DIR)/views/kyllini_sde.lef \
 	VIEW_SDC_func=$(FAST_SDC_func) VIEW_SDC_shift=$(FAST_SDC_shift) HANDOFF_FREED_shift= VIEWS_TIMED_shift=scan_en \
 	-o $(FAST_PNR_DIR)/final.odb
 
 fast-views: fast-final
 	$(MAKE) views $(FAST_VIEWS)
 
-fast-views-check: fast-final
+# the release 1.3 abstract, whose outline and pins the grade's must equal
+fast-views-check: fast-final eco2-views
 	$(MAKE) views-check $(FAST_VIEWS)
 
 fast-views-doc:
@@ -85,3 +87,7 @@ fast-views-doc:
 
 fast-views-spef: fast-final
 	$(MAKE) views-spef $(FAST_VIEWS)
+
+# scan_en paths of the grade's layout at every corner, with scan_en timed in its shift constraints
+fast-scan-en: fast-views
+	$(MAKE) pnr-scan-en $(FAST_LAYOUT) SCAN_EN_SDC=$(FAST_SDC_shift) -o $(FAST_PNR_DIR)/final.odb
