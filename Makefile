@@ -36,7 +36,11 @@ help:
 	@echo "make eco2-final   release 1.3: the scan_en hold ECO on the release 1.1 layout, to build/eco2/pnr"
 	@echo "make eco2-paths   release 1.3: the added cells and the slack through each"
 	@echo "make eco2-start-paths, eco2-scan-en   scan_en paths of the release 1.1 and 1.3 layouts at every corner"
-	@echo "make signoff      release 1.0 from RTL to GDS, then releases 1.1 and 1.3 by ECO, each with the sign-off command"
+	@echo "make signoff      release 1.0 from RTL to GDS, then releases 1.1 and 1.3 by ECO, and the speed grade of release 1.4,"
+	@echo "                  each with the sign-off command"
+	@echo "make fast-synth, fast-final, fast-timing   release 1.4: the speed grade kyllini_sde_fast, into build/fast"
+	@echo "make fast-checks, fast-views, fast-views-check, fast-views-doc, fast-views-spef   its own checks and views"
+	@echo "make fast-baseline   the release 1.1 netlist placed at the grade's period, with the failing paths by class"
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with sign-off's recorded slack"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
@@ -223,6 +227,8 @@ VIEWS_RECORD_NAME ?= kyllini_sde
 # the folder of the layout tables that doc/integration.rst includes, and the reset pins' bound (ps) that they share
 VIEWS_DOC_OUT ?= doc/views
 VIEWS_RESET_BOUND ?= 840
+# an abstract whose outline and signal pins the views must keep (release 1.4: release 1.3's)
+VIEWS_SAME_PINS ?=
 # ports whose budget in shift the readback judges in the netlist and in the Liberty view
 VIEWS_TIMED_shift ?=
 
@@ -232,7 +238,8 @@ views-check: pnr-views pnr-timing
 	$(VIEWS_PYTHON) scripts/views_check.py --views $(VIEWS_DIR) --top $(DESIGN_NAME) --def $(PNR_DIR)/final.def \
 		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --sources $(PNR_DIR)/views \
 		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" --timed shift "$(VIEWS_TIMED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
-		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME) || status=1; \
+		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME) \
+		$(if $(VIEWS_SAME_PINS),--same-pins $(VIEWS_SAME_PINS)) || status=1; \
 	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS) || status=1;) \
 	exit $$status
 

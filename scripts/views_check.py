@@ -65,20 +65,18 @@ def netlist_header(path):
 
 
 # LEF and GDS in KLayout
-def read_layout(views, top, tech_lef, die, ports):
+def lef_pin_table(path, top, tech_lef):
+    """The macro's size (um), its pin shapes by layer and labels, and a row for each signal pin."""
     import klayout.db as db
 
-    items = []
     options = db.LoadLayoutOptions()
     options.lefdef_config.lef_files = [tech_lef]
     lef = db.Layout()
-    lef.read(os.path.join(views, f"{top}.lef"), options)
+    lef.read(path, options)
     cell = lef.cell(top)
     if cell is None:
-        raise CheckError(f"no macro {top} in the LEF")
+        raise CheckError(f"no macro {top} in {path}")
     size = (cell.bbox().width() * lef.dbu, cell.bbox().height() * lef.dbu)
-    items.append(("LEF size equals the die", abs(size[0] - die[0]) < 1e-3 and abs(size[1] - die[1]) < 1e-3,
-                  f"{size[0]:.3f} x {size[1]:.3f} um, die {die[0]:.3f} x {die[1]:.3f}"))
 
     pins = {}
     for index in lef.layer_indexes():
@@ -105,10 +103,37 @@ def read_layout(views, top, tech_lef, die, ports):
         layer, x, y = places[0]
         boxes = [box for box in pins.get(layer, []) if box.contains(db.Point(x, y))]
         if len(boxes) != 1:
-            raise CheckError(f"LEF pin {name}: {len(boxes)} shapes under its label")
+            raise CheckError(f"LEF pin {name} of {path}: {len(boxes)} shapes under its label")
         box = boxes[0]
         table.append({"name": name, "layer": layer, "x1": box.left * lef.dbu, "y1": box.bottom * lef.dbu,
                       "x2": box.right * lef.dbu, "y2": box.top * lef.dbu})
+    return size, pins, labels, table
+
+
+def read_layout(views, top, tech_lef, die, ports, reference_lef=None):
+    import klayout.db as db
+
+    items = []
+    size, pins, labels, table = lef_pin_table(os.path.join(views, f"{top}.lef"), top, tech_lef)
+    items.append(("LEF size equals the die", abs(size[0] - die[0]) < 1e-3 and abs(size[1] - die[1]) < 1e-3,
+                  f"{size[0]:.3f} x {size[1]:.3f} um, die {die[0]:.3f} x {die[1]:.3f}"))
+
+    # another release's abstract, whose slot the views must fit: the same outline and the same signal pins,
+    # each on the same layer and rectangle
+    if reference_lef:
+        if not os.path.isfile(reference_lef):
+            raise CheckError(f"no reference abstract {reference_lef}")
+        reference_size, _, _, reference_table = lef_pin_table(reference_lef, top, tech_lef)
+        key = lambda pin: (pin["layer"], round(pin["x1"], 3), round(pin["y1"], 3), round(pin["x2"], 3),
+                           round(pin["y2"], 3))
+        ours = {pin["name"]: key(pin) for pin in table}
+        theirs = {pin["name"]: key(pin) for pin in reference_table}
+        differ = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+        same_size = all(abs(a - b) < 1e-3 for a, b in zip(size, reference_size))
+        items.append((f"LEF outline and signal pins equal {reference_lef}'s", same_size and not differ,
+                      f"{len(ours)} pins against {len(theirs)}, {len(differ)} differ {differ[:4]}; "
+                      f"{size[0]:.3f} x {size[1]:.3f} against {reference_size[0]:.3f} x {reference_size[1]:.3f} um"))
+
     signal = {pin["name"] for pin in table}
     missing, extra = sorted(set(ports) - signal), sorted(signal - set(ports))
     items.append(("LEF signal pins are the netlist's ports", not missing and not extra,
@@ -365,6 +390,7 @@ def main():
                         help="ports that the constraints of a mode time and whose budget is judged in each view")
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--same-pins", metavar="LEF", help="an abstract whose outline and signal pins the views must keep")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
@@ -388,7 +414,7 @@ def main():
         netlist = os.path.join(args.views, f"{args.top}.v")
         ports = netlist_ports(netlist)
 
-        layout_items, pins = read_layout(args.views, args.top, args.tech_lef, die, ports)
+        layout_items, pins = read_layout(args.views, args.top, args.tech_lef, die, ports, args.same_pins)
         items += layout_items
         results["pins"] = pins
 
