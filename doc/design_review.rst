@@ -256,9 +256,10 @@ in cycles.
      - :doc:`interface` gives the settings and status lag as about 70 core cycles. That figure comes from ``pclk``
        periods and is 78 cycles at 757.5 ps.
      - low
-     - :doc:`integration` gives the lag of the grade in nanoseconds. The testbench runs both grades' RTL with the
-       same clocks, so its bounds are unchanged.
-     - Review of the documents
+     - :doc:`integration` gives the lag of the grade in ``clk`` cycles and in time. The grade's bench runs with
+       ``clk`` at 757.5 ps (``+period_ns=0.7575`` in ``fast/design.json``), and its status and settings windows
+       are counted in time, not in ``clk`` cycles.
+     - The 11 bench runs at 757.5 ps in the grade's sign-off (``bench``, ``gatesim``, ``coverage``, ``mutants``)
    * - G5
      - The floorplan stage derives the outline from the netlist, so a larger netlist would move the die over the
        71,640 um2 goal and every pin with it.

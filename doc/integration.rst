@@ -50,6 +50,66 @@ budget (see `Scan`_). The LEF abstract's outline and pins are those of release 1
 Liberty views are new and replace those of releases 1.1 and 1.2. The layout figures and port timing below are
 measured on the release 1.3 views.
 
+Speed grade ``kyllini_sde_fast`` (release 1.4)
+----------------------------------------------
+
+The speed grade ``kyllini_sde_fast`` has the function and ports of releases 1.1 and 1.3 at a core clock of 757.5 ps
+(1.320 GHz). It is synthesized and laid out afresh (``runs/fast_grade.rst``), so its GDS, netlist, SPEF and timing
+views are its own, but it fits the same slot of the chip: its outline, its pins and their order are those of release
+1.3, and its sign-off configuration holds them frozen against the release 1.3 layout. The supply straps, the reserved
+M7 bands, the 16 scan chains and their ports, the port budgets in ps and the scan shift at 5 ns are the same as well,
+and so are the constraints given under `Constraints`_, with the grade's clock and bound in them. Its views are made
+by ``make fast-views`` into ``build/fast/views`` under the same file names as release 1.3's, so the chip takes one
+grade's set as a whole. ``make fast-views-check`` reads them back and compares the LEF's pins with release 1.3's.
+
+What changes for the chip is listed below. Power and IR drop rest on the SRAMs' typical-only views and are estimates,
+from the grade's whole sign-off run (``runs/signoff_kyllini_sde_fast.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Speed grade
+   * - ``clk`` period
+     - 841.7 ps (1.188 GHz)
+     - 757.5 ps (1.320 GHz)
+   * - Bound on ``rst_n``, ``presetn`` and the crossings' ``set_max_delay``
+     - 840 ps
+     - 757 ps
+   * - Power at the workload, TT
+     - 85.0 mW
+     - 92.8 mW
+   * - Static IR drop at TT, VDD and VSS (limit 3% each)
+     - 1.75% and 1.53%
+     - 1.98% (13.9 mV) and 1.62% (11.3 mV)
+   * - Settings and status lag through the crossings
+     - about 70 ``clk`` cycles (59 ns)
+     - about 78 ``clk`` cycles (the same time)
+   * - Registers that capture ``lum_*``
+     - on the balanced tree
+     - up to 30 ps after the mean clock arrival, within sign-off's 5% window for port registers
+
+The grade's reset bound is shared between the chip and the block as for release 1.3 (see `Clocks and resets`_), with
+757 ps in place of 840 ps, so a chip run on the grade's Liberty views applies to each instance ``I``::
+
+    set_max_delay 591 -ignore_clock_latency -to [get_pins I/rst_n]
+    set_false_path -hold -to [get_pins I/rst_n]
+    set_max_delay 721 -ignore_clock_latency -to [get_pins I/presetn]
+    set_false_path -hold -to [get_pins I/presetn]
+
+.. include:: views_fast/resets.inc
+
+The pin tables under `Pins`_ and `Pin list`_ hold for the grade unchanged: ``make fast-views-doc`` writes them from
+the grade's abstract identical to release 1.3's, and the readback compares the grade's LEF with release 1.3's.
+
+The worst slack of each port group in ``func``, from the grade's flat view and, in parentheses, from its Liberty view,
+and its clock insertion delay, are:
+
+.. include:: views_fast/port_timing.inc
+
+.. include:: views_fast/insertion.inc
+
 Pins
 ----
 

@@ -273,3 +273,33 @@ byte-identical to those of the working tree, and the SPEF differed only in its d
 Not checked: chip-level use of the views. The readbacks of releases 1.0 and 1.1 (``make views-check``,
 ``make eco-views-check``) still fail on ``scan_en`` hold at FF, since those layouts have the miss; release 1.3
 replaces them.
+
+Release 1.4
+-----------
+
+``make fast-views fast-views-doc fast-views-check`` (8 threads) on the speed grade's layout of commit e480ce9,
+against its recorded run (``--record-name kyllini_sde_fast``). The views are made from the grade's constraints
+(``constraints/kyllini_sde_fast.func.sdc`` and ``.shift.sdc``, the latter timing ``scan_en``), and the readback also
+compares the grade's LEF with release 1.3's (``--same-pins build/eco2/views/kyllini_sde.lef``, which
+``make eco2-views`` rebuilt first). The readback ended::
+
+    PASS LEF outline and signal pins equal build/eco2/views/kyllini_sde.lef's: 215 pins against 215, 0 differ [];
+         334.800 x 209.520 against 334.800 x 209.520 um
+    PASS worst setup as in the recorded sign-off run, ss.func: views 1.913 ps, runs/signoff_kyllini_sde_fast.txt 1.913 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 9.463 ps, runs/signoff_kyllini_sde_fast.txt 9.463 ps
+    PASS worst setup as in the recorded sign-off run, ss.shift: views 509.908 ps, runs/signoff_kyllini_sde_fast.txt 509.910 ps
+    PASS scan_en meets its budget in the netlist, ff.shift: setup 3298.072 ps, hold 93.634 ps at
+    buffer[0].bank[3].port.read_data[113]$_DFF_P_/SE
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 3297.915 ps, hold 93.409 ps at block/scan_en
+    PASS views readback: 59 items passed, 16 noted
+    PASS views doc: tables match 8 files in doc/views_fast, die 334.8 x 209.52 um, 215 signal pins
+
+At TT the views read ``func`` setup 0.1 ps below sign-off (69.744 against 69.856 ps) and hold equal, shown as notes.
+``make fast-views-spef`` found the hand-off SPEF equal to the recorded run's extraction (100% of nets within 5%). The
+pin tables of ``doc/views_fast`` are identical to those of ``doc/views`` below their generated header. The pin
+comparison was seen to fail once, on a copy of the release 1.3 LEF with ``dep_tdata[0]`` moved up by 1 um::
+
+    LEF outline and signal pins equal /tmp/moved_pin.lef's: False, 215 pins against 215, 1 differ ['dep_tdata[0]']
+
+The first readback on this layout failed because the excerpt ``runs/signoff_kyllini_sde_fast.txt`` had no slack lines
+by mode and corner yet. They were added from the run's ``report.json``, as for release 1.3.

@@ -4,7 +4,8 @@ Kyllini-SDE is the bilateral-grid stereo depth engine of a 16-camera capture pro
 right luma two pixels a cycle, builds a cost volume of 16 disparity candidates on a bilateral grid (16 by 16 pixel
 cells, 8 luma bins), blurs it, decides a 12.4 sub-pixel disparity for each grid vertex and slices the result back to
 pixels against a guide luma stream. It is one flat hard macro on ASAP7, `kyllini_sde`, with 59,000 placed standard
-cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps). The die holds four instances.
+cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps), and in a speed grade, `kyllini_sde_fast`, for
+1.320 GHz (757.5 ps) in the same outline and pins. The die holds four instances.
 
 <img src="runs/kyllini_sde_eco2_layout.png" width="480" alt="Routed layout of release 1.3: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
@@ -33,36 +34,39 @@ than the stitcher allows. Its release run on a clean clone of ef73bbd (26 minute
 
 ## Targets and results
 
-The release 1.3 figures come from its recorded sign-off run and the project's own checks on its final database.
+The release 1.3 figures come from its recorded sign-off run and the project's own checks on its final database, and
+the speed grade's from its recorded sign-off run (`runs/signoff_kyllini_sde_fast.txt`), `make fast-checks` and
+`make fast-views-check` on the layout of commit e480ce9 ([Speed grade](runs/fast_grade.rst)).
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
 | Target | Required | kyllini_sde (release 1.3) | kyllini_sde_fast (release 1.4) | Source |
 |---|---|---|---|---|
-| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 841.7 ps (1.188 GHz), and at 757.5 ps (1.320 GHz) for the fast grade | +31.6 ps | open | sign-off `slack` |
-| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +2.8 ps (FF), +23.5 ps (SS) | open | sign-off `slack` |
-| Scan shift, 200 MHz, `scan_en` timed | slack >= 0 | setup +600.4 ps, hold +2.8 ps | open | sign-off `slack` |
-| `scan_en` at the scan ports' budget | slack >= 0 | hold +12.7 ps (FF) | open | sign-off `slack`, `make eco2-scan-en` |
-| Tile rate | at most 16,448 cycles a tile | 16,385 | open | bench `workload` |
-| Slice latency without backpressure | at most 7 cycles | 5, and 7 at most | open | bench FIGURE slice_latency |
-| Standard cells | about 50,000 (estimate) | 59,062 placed | open | sign-off `size`, `placement` |
-| Outline | 1.6:1 at 52% starting utilization | die 334.8 x 209.52 um (1.598:1) | open | sign-off `placement`, `goals` |
-| Static IR drop per rail, TT | at most 3% | VDD 1.75%, VSS 1.53% | open | sign-off `ir` (estimate) |
-| SLVT share by cell count | at most 35% | 2.9% | open | `make eco2-checks` |
-| RVT share by cell count | at least 30% | 93.7% | open | `make eco2-checks` |
-| TT leakage before and after recovery | reported | 0.0354 mW (cells) | open | `make eco2-checks` (estimate) |
-| Clock skew and insertion delay | skew at the port registers within 5% of the period | 9.1 ps (clk), 1.0 ps (pclk) | open | `make eco2-checks` |
-| Reserved M7 tracks | one third, no block shape | 32.7%, 0 shapes | open | `make eco2-checks` |
-| Scan | full scan, 16 chains | 17,833 flops on 16 chains | open | `make eco2-checks` |
-| Reset | no control output unknown after reset | 7 of 7 known | open | `make eco2-checks` |
-| Function | bit-exact against the model | 11 runs pass | open | sign-off `bench`, `gatesim` |
-| ECO of release 1.3 | change only the `scan_en` branches that need it | 2 cells added | open | sign-off `frozen` |
-| Routing | M1 to M7, no violation | 0 violations | open | sign-off `routing` |
-| DRC and LVS | no class beyond a stock block's | pass | open | sign-off `drc`, `lvs` |
-| Power at the workload | reported | 85.0 mW | open | sign-off `power` (estimate) |
+| Core clock, setup at SS 0.63 V 100 C, 5% OCV, 25 ps uncertainty | slack >= 0 at 841.7 ps (1.188 GHz), and at 757.5 ps (1.320 GHz) for the fast grade | +31.6 ps | +1.9 ps (gating check of a bank port's write-data clock gate); guide port +4.7 ps | sign-off `slack` |
+| Hold at FF and SS, 8 ps uncertainty, func and shift | slack >= 0 | +2.8 ps (FF), +23.5 ps (SS) | +9.5 ps (FF), +25.8 ps (SS) | sign-off `slack` |
+| Scan shift, 200 MHz, `scan_en` timed | slack >= 0 | setup +600.4 ps, hold +2.8 ps | setup +509.9 ps, hold +9.5 ps | sign-off `slack` |
+| `scan_en` at the scan ports' budget | slack >= 0 | hold +12.7 ps (FF) | hold +93.6 ps (FF) | sign-off `slack`, `make eco2-scan-en`, `make fast-scan-en` |
+| Tile rate | at most 16,448 cycles a tile | 16,385 | 16,385 (bench at 757.5 ps) | bench `workload` |
+| Slice latency without backpressure | at most 7 cycles | 5, and 7 at most | 5, and 7 at most | bench FIGURE slice_latency |
+| Standard cells | about 50,000 (estimate) | 59,062 placed | 51,937 synthesized, 61,606 placed | sign-off `size`, `placement` |
+| Outline | 1.6:1 at 52% starting utilization | die 334.8 x 209.52 um (1.598:1) | that of release 1.3, frozen; 52.6% starting utilization | sign-off `placement`, `goals` |
+| Static IR drop per rail, TT | at most 3% | VDD 1.75%, VSS 1.53% | VDD 1.98%, VSS 1.62% | sign-off `ir` (estimate) |
+| SLVT share by cell count | at most 35% | 2.9% | 4.1% | `make eco2-checks`, `make fast-checks` |
+| RVT share by cell count | at least 30% | 93.7% | 93.2% | `make eco2-checks`, `make fast-checks` |
+| TT leakage before and after recovery | reported | 0.0354 mW (cells) | 0.1153 to 0.0522 mW, 0.0513 mW final (cells) | `make eco2-checks`, `make fast-checks` (estimate) |
+| Clock skew and insertion delay | skew at the port registers within 5% of the period | 9.1 ps (clk), 1.0 ps (pclk) | 22.6 ps (clk), 2.1 ps (pclk); sign-off 27.9 ps of 37.9 | `make eco2-checks`, `make fast-checks` |
+| Reserved M7 tracks | one third, no block shape | 32.7%, 0 shapes | 32.7%, 0 shapes | `make eco2-checks`, `make fast-checks` |
+| Scan | full scan, 16 chains | 17,833 flops on 16 chains | 17,833 flops on 16 chains | `make eco2-checks`, `make fast-checks` |
+| Reset | no control output unknown after reset | 7 of 7 known | 7 of 7 known | `make eco2-checks`, `make fast-checks` |
+| Function | bit-exact against the model | 11 runs pass | 11 runs pass at 757.5 ps | sign-off `bench`, `gatesim` |
+| ECO of release 1.3 | change only the `scan_en` branches that need it | 2 cells added | not applicable | sign-off `frozen` |
+| Routing | M1 to M7, no violation | 0 violations | 0 violations | sign-off `routing` |
+| DRC and LVS | no class beyond a stock block's | pass | pass | sign-off `drc`, `lvs` |
+| Power at the workload | reported | 85.0 mW | 92.8 mW | sign-off `power` (estimate) |
 
 ## Open items
 
-- Release 1.4: the speed grade `kyllini_sde_fast` is not yet signed off.
+- The speed grade meets setup at SS by 1.9 ps (a bank port's clock gate enable) and the guide port by 4.7 ps. The
+  registers that capture `lum_*` are clocked up to 30 ps after the mean, inside sign-off's 37.9 ps window.
 - One control mutant (`slice.head_record` stuck at 1) survives, and `make eco-proofs` proves it equivalent.
 - Hold at FF has 2.8 ps of slack, from `scan_in[10]` to the first flop of its chain, with the 8 ps uncertainty counted.
 - The testbench bounds a first guide beat that waits for a result table with a 512-cycle margin of its own.
@@ -84,12 +88,12 @@ synthesis, layout, simulation or equivalence tool stands in `tools/`. `build/` i
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test, which installs pytest and runs `make ci` |
-| `make ci` | model tests, the bench checks of releases 1.0 and 1.1, synthesis, equivalence, placement and the early sign-off run |
+| `make ci` | model tests, the bench checks of releases 1.0 and 1.1, and for the release and the speed grade synthesis, equivalence, placement, the placement gate, the early sign-off run and the floorplan check |
 | `make vectors` | stimulus and expected depth from the reference model, into `build/vectors` |
-| `make signoff` | releases 1.0, 1.1 and 1.3 to GDS, each signed off and checked, failing unless all pass (`SIGNOFF_ARGS=--release` for a release run) |
+| `make signoff` | releases 1.0, 1.1 and 1.3 and the speed grade of release 1.4 to GDS, each signed off and checked, failing unless all pass (`SIGNOFF_ARGS=--release` for a release run) |
 | `make eco-*` | release 1.1, the patched sources, their synthesis, the ECO on the release 1.0 layout and its checks |
 | `make eco2-*` | release 1.3, the `scan_en` ECO on the release 1.1 layout, its plan and its checks |
-| `make fast-synth`, `make fast-final`, `make fast-timing` | the speed grade, into `build/fast` |
+| `make fast-*` | release 1.4, the speed grade: `fast-synth`, `fast-final`, `fast-timing`, `fast-checks`, `fast-views`, `fast-views-check` into `build/fast`, and `fast-baseline`, the release 1.1 netlist at the grade's period |
 | `make views`, `make views-check` | the hand-off views and their readback (`eco-` and `eco2-` for releases 1.1 and 1.3) |
 | `make proofs`, `make eco-proofs` | property checks and the surviving mutants, outside CI |
 | `make checks`, `make cell-kinds` | scan shift, four-state reset, Vt shares, leakage, utilization, port skew, M7 bands, and the placed cells by kind |
