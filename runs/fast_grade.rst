@@ -125,7 +125,7 @@ order and outline of release 1.3), ``lock`` and ``goals`` among them (``signoff_
      - 2.9%, 3.4%, 93.7%
      - 4.1%, 2.7%, 93.2%
    * - TT leakage of the cells before and after recovery (estimate with the macros' typical views)
-     - 0.0568 and 0.0353 mW
+     - 0.0568 and 0.0353 mW (release 1.0's recovery, which the ECOs kept)
      - 0.1153 and 0.0522 mW at the first recovery, 0.0624 and 0.0513 mW at the last
    * - Power at the workload (estimate)
      - 85.0 mW
@@ -133,9 +133,12 @@ order and outline of release 1.3), ``lock`` and ``goals`` among them (``signoff_
    * - Static IR drop, VDD and VSS (estimate)
      - 1.75% and 1.53%
      - 1.98% and 1.62%
-   * - Clock insertion (mean, SS), skew, port skew in sign-off
-     - 0.24 ns, 10.9 ps port skew
-     - 244.4 ps, 38.5 ps, 27.9 ps port skew (bound 37.9 ps)
+   * - Sign-off port skew (bound 5% of the period)
+     - 10.9 ps (bound 42.1 ps)
+     - 27.9 ps (bound 37.9 ps), with a mean clock latency of 244.4 ps at SS
+   * - Clock skew at SS in sign-off
+     - not recorded
+     - 38.5 ps
    * - Utilization of the floorplan, wire length
      - 52%, 811 mm
      - 52.6%, 815 mm
