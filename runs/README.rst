@@ -316,6 +316,26 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``fast_grade.rst``
+   * - speed grade, attempt 3 settings rebuilt by ``make fast-final``, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` against release 1.3)
+     - e480ce9
+     - sign-off
+     - +1.9 ps
+     - 0
+     - +9.5 ps
+     - 3
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_fast.txt``, ``fast_grade.rst``
+   * - release 1.4 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, four releases (SIGNOFF PASS four times, record compared), then the grade's views and their readback
+     - 717e016
+     - sign-off
+     - +1.9 ps
+     - 0
+     - +9.5 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_fast.txt``, ``views_readback.rst``, ``releases.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -16,10 +16,10 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.4
-     - not released
+     - named in the README
      - speed grade ``kyllini_sde_fast`` at 757.5 ps (1.320 GHz)
-     - not run
-     - in progress, not signed off
+     - clean clone of 717e016, 104 minutes
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.3 and the speed grade, layouts byte-identical
    * - 1.3
      - 418339b
      - two delay cells on the ``scan_en`` branches of the release 1.1 layout
@@ -44,13 +44,28 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.4
 -----------
 
-Release 1.4 adds the speed grade ``kyllini_sde_fast`` at 757.5 ps (1.320 GHz) in the outline and pins of release
-1.3. It is in progress and not signed off. No release run has been made, and every figure of the grade is open.
+Release 1.4 adds the speed grade ``kyllini_sde_fast``: the function of releases 1.1 and 1.3 at 757.5 ps (1.320 GHz),
+synthesized and laid out afresh in the outline, pins and pin order of release 1.3 (:doc:`fast_grade`). The grade
+synthesizes the release 1.1 sources at its own period (``fast/design.json``) and lays them out under ``build/fast``
+with its own constraints (``constraints/kyllini_sde_fast.flow.sdc``, ``.func.sdc`` and ``.shift.sdc``) and the
+settings of ``flow/fast.mk`` over the release's: a later clock for the registers that capture the guide inputs,
+within sign-off's window for port registers, and a leakage recovery that may not add to the total negative slack.
+Its RTL is that of release 1.1.
 
-The grade synthesizes the release 1.1 sources again at its own period (``fast/design.json``) and lays them out under
-``build/fast``, with its own constraints (``constraints/kyllini_sde_fast.flow.sdc``, ``.func.sdc`` and
-``.shift.sdc``) and layout settings (``flow/fast.mk``). ``make fast-synth`` runs the synthesis, ``make fast-final``
-the layout up to the final database, and ``make fast-timing`` the timing reports of that database.
+The whole run ``signoff run signoff/kyllini_sde_fast.toml -j 8 --record`` on the layout of commit e480ce9 ended
+SIGNOFF PASS with 29 checks, ``frozen`` against the release 1.3 layout among them
+(``runs/signoff_kyllini_sde_fast.txt``). Setup at SS has 1.9 ps, hold at FF 9.5 ps, and ``scan_en`` hold at FF
+93.6 ps (``runs/scan_en_ff_fast.txt``). Every own check passed on that layout (``make fast-checks``), and its views
+read back with no failure, the LEF's outline and pins equal to release 1.3's (:doc:`views_readback`, Release 1.4).
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 717e016 beside the lock with an
+empty build folder and HOME, took 104 minutes. It rebuilt the layouts of releases 1.0, 1.1 and 1.3 and the speed
+grade byte for byte (``runs/release_1.*_final_def.sha256``) and ended SIGNOFF PASS for each, with 29, 30, 30 and 30
+checks and record 17 of 17 for each. Every own check passed on all four layouts, the release 1.3 added-cell check
+and slack comparison included. On the same clone, updated to the commits that followed, ``make fast-views-check
+fast-views-spef`` read the grade's views back and left ``doc/views_fast`` unchanged (see below). The commits after
+717e016 change documents, records, the views readback and the Makefile's help and views rules, and no input of a
+layout.
 
 Release 1.3
 -----------
