@@ -14,11 +14,12 @@ cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps), and in a sp
 Releases 1.0, 1.1, 1.3 and 1.4 are signed off and stay buildable. A release run is `make signoff SIGNOFF_ARGS=--release`
 on a clean clone. [Releases](runs/releases.rst) holds the history and [Runs](runs/README.rst) every layout run.
 
-**Release 1.4** (named here at the commit that holds this README) adds the speed grade `kyllini_sde_fast` at
-757.5 ps (1.320 GHz), synthesized and laid out afresh in the outline and pins of release 1.3, and signed off with a
-whole recorded run (SIGNOFF PASS, setup +1.9 ps at SS). Its release run on a clean clone of 717e016 (104 minutes)
-rebuilt all four layouts byte for byte and ended SIGNOFF PASS for each, with every own check passing, and the grade's
-views read back with no failure.
+**Release 1.4** (commit 0934752) adds the speed grade `kyllini_sde_fast` at 757.5 ps (1.320 GHz), synthesized and
+laid out afresh in the outline and pins of release 1.3, and signed off with a whole recorded run on the layout of
+commit e480ce9 (SIGNOFF PASS, setup +1.9 ps at SS). Its release run on a clean clone of 717e016 (104 minutes) rebuilt
+all four layouts byte for byte and ended SIGNOFF PASS for each, with every own check passing. The grade's views, read
+back on that clone updated to 7dabefc, had no failure and left `doc/views_fast` unchanged. The commits after 717e016
+change records, documents, the views readback and the Makefile's help, and no input of a layout.
 
 **Release 1.3** (commit 418339b) is an ECO on the routed release 1.1 layout. Two delay cells on the `scan_en` branches
 mend the hold miss at FF that release 1.2 found, and nothing else changed. Its release run on a clean clone of 0657932
