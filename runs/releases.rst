@@ -16,7 +16,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.4
-     - named in the README
+     - 0934752
      - speed grade ``kyllini_sde_fast`` at 757.5 ps (1.320 GHz)
      - clean clone of 717e016, 104 minutes
      - SIGNOFF PASS for releases 1.0, 1.1, 1.3 and the speed grade, layouts byte-identical
