@@ -15,6 +15,7 @@ include tools/lockstep.mk
 include tools/eco.mk
 include tools/eco2.mk
 include tools/fast.mk
+include tools/compact.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
 	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
@@ -227,8 +228,10 @@ VIEWS_RECORD_NAME ?= kyllini_sde
 # the folder of the layout tables that doc/integration.rst includes, and the reset pins' bound (ps) that they share
 VIEWS_DOC_OUT ?= doc/views
 VIEWS_RESET_BOUND ?= 840
-# an abstract whose outline and signal pins the views must keep (release 1.4: release 1.3's)
+# an abstract whose outline and signal pins the views must keep (release 1.4: release 1.3's), and one whose
+# pins the views must keep on the same edges and layers in the same order (release 1.5: release 1.3's)
 VIEWS_SAME_PINS ?=
+VIEWS_PIN_ORDER ?=
 # ports whose budget in shift the readback judges in the netlist and in the Liberty view
 VIEWS_TIMED_shift ?=
 
@@ -239,7 +242,7 @@ views-check: pnr-views pnr-timing
 		--tech-lef $(TECH_LEF) --reports $(PNR_DIR)/reports --runs runs --sources $(PNR_DIR)/views \
 		--modes $(VIEW_MODES) --freed shift "$(HANDOFF_FREED_shift)" --timed shift "$(VIEWS_TIMED_shift)" $(foreach corner,$(VIEW_CORNERS),--libs $(corner) "$(VIEW_LIB_FILES_$(corner))") \
 		--work $(VIEWS_CHECK_DIR) --threads $(CHECK_THREADS) --record-name $(VIEWS_RECORD_NAME) \
-		$(if $(VIEWS_SAME_PINS),--same-pins $(VIEWS_SAME_PINS)) || status=1; \
+		$(if $(VIEWS_SAME_PINS),--same-pins $(VIEWS_SAME_PINS)) $(if $(VIEWS_PIN_ORDER),--pin-order $(VIEWS_PIN_ORDER)) || status=1; \
 	$(if $(filter 1,$(VIEWS_DOC_CHECK)),$(PYTHON) scripts/views_doc.py --check $(VIEWS_DOC_ARGS) || status=1;) \
 	exit $$status
 

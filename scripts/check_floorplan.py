@@ -511,7 +511,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="placed", required=True, help="placed DEF")
     parser.add_argument("--floorplan-def", help="DEF of the floorplan with scan flops, for utilization")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", action="append", help="flow settings, later files over earlier ones "
+                        "(default flow/config.mk)")
     parser.add_argument("--limits", default="signoff/kyllini_sde.limits.toml")
     args = parser.parse_args()
 
@@ -522,7 +523,9 @@ def main():
     lef_paths = [os.path.join(lef_dir, name) for name in sorted(os.listdir(lef_dir))
                  if name.startswith(("asap7_tech", "asap7sc7p5t_28_", "fakeram"))]
     lefs = read_lefs(lef_paths)
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config or ["flow/config.mk"]:
+        settings.update(read_settings(path))
     limits = tomllib.load(open(args.limits, "rb"))
 
     failures = Failures()

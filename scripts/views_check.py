@@ -110,7 +110,44 @@ def lef_pin_table(path, top, tech_lef):
     return size, pins, labels, table
 
 
-def read_layout(views, top, tech_lef, die, ports, reference_lef=None):
+def pin_edges(table, size):
+    """Each signal pin's edge and its place along that edge, from the pin's rectangle and the macro's size."""
+    edges = {}
+    for pin in table:
+        distances = {"west": pin["x1"], "east": size[0] - pin["x2"], "south": pin["y1"], "north": size[1] - pin["y2"]}
+        edge = min(distances, key=distances.get)
+        along = (pin["y1"] + pin["y2"]) / 2 if edge in ("west", "east") else (pin["x1"] + pin["x2"]) / 2
+        edges[pin["name"]] = (edge, pin["layer"], along)
+    return edges
+
+
+def pin_order_item(table, size, reference_table, reference_size, reference_lef):
+    """The same signal pins as the reference abstract, each on the same edge and layer, in the same order."""
+    ours, theirs = pin_edges(table, size), pin_edges(reference_table, reference_size)
+    faults = []
+    for name in sorted(set(ours) | set(theirs)):
+        if name not in ours or name not in theirs:
+            faults.append(f"{name} only in {'ours' if name in ours else 'the reference'}")
+        elif ours[name][:2] != theirs[name][:2]:
+            faults.append(f"{name} on {ours[name][0]} {ours[name][1]}, reference {theirs[name][0]} {theirs[name][1]}")
+    counts = {}
+    for edge in ("west", "east", "south", "north"):
+        order = [name for name, _ in sorted(((n, e[2]) for n, e in ours.items() if e[0] == edge), key=lambda p: p[1])]
+        reference = [name for name, _ in sorted(((n, e[2]) for n, e in theirs.items() if e[0] == edge), key=lambda p: p[1])]
+        counts[edge] = len(order)
+        common = set(order) & set(reference)
+        order = [name for name in order if name in common]
+        reference = [name for name in reference if name in common]
+        for index, (mine, other) in enumerate(zip(order, reference)):
+            if mine != other:
+                faults.append(f"{edge} edge, place {index}: {mine} where the reference has {other}")
+                break
+    summary = ", ".join(f"{count} {edge}" for edge, count in counts.items() if count)
+    return (f"LEF signal pins keep {reference_lef}'s edges, layers and order", not faults,
+            f"{len(ours)} pins against {len(theirs)} ({summary}); {len(faults)} faults {faults[:4]}")
+
+
+def read_layout(views, top, tech_lef, die, ports, reference_lef=None, order_lef=None):
     import klayout.db as db
 
     items = []
@@ -133,6 +170,13 @@ def read_layout(views, top, tech_lef, die, ports, reference_lef=None):
         items.append((f"LEF outline and signal pins equal {reference_lef}'s", same_size and not differ,
                       f"{len(ours)} pins against {len(theirs)}, {len(differ)} differ {differ[:4]}; "
                       f"{size[0]:.3f} x {size[1]:.3f} against {reference_size[0]:.3f} x {reference_size[1]:.3f} um"))
+
+    # another release's abstract whose pins keep their edges, layers and order in a new outline
+    if order_lef:
+        if not os.path.isfile(order_lef):
+            raise CheckError(f"no reference abstract {order_lef}")
+        reference_size, _, _, reference_table = lef_pin_table(order_lef, top, tech_lef)
+        items.append(pin_order_item(table, size, reference_table, reference_size, order_lef))
 
     signal = {pin["name"] for pin in table}
     missing, extra = sorted(set(ports) - signal), sorted(signal - set(ports))
@@ -391,6 +435,8 @@ def main():
     parser.add_argument("--libs", nargs=2, action="append", metavar=("CORNER", "FILES"), required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--same-pins", metavar="LEF", help="an abstract whose outline and signal pins the views must keep")
+    parser.add_argument("--pin-order", metavar="LEF", help="an abstract whose pins' edges, layers and order the views "
+                        "must keep")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=1)
     args = parser.parse_args()
@@ -414,7 +460,8 @@ def main():
         netlist = os.path.join(args.views, f"{args.top}.v")
         ports = netlist_ports(netlist)
 
-        layout_items, pins = read_layout(args.views, args.top, args.tech_lef, die, ports, args.same_pins)
+        layout_items, pins = read_layout(args.views, args.top, args.tech_lef, die, ports, args.same_pins,
+                                          args.pin_order)
         items += layout_items
         results["pins"] = pins
 
