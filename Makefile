@@ -18,7 +18,7 @@ include tools/fast.mk
 include tools/compact.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
+	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
 	views-spef clean
 
@@ -37,11 +37,15 @@ help:
 	@echo "make eco2-final   release 1.3: the scan_en hold ECO on the release 1.1 layout, to build/eco2/pnr"
 	@echo "make eco2-paths   release 1.3: the added cells and the slack through each"
 	@echo "make eco2-start-paths, eco2-scan-en   scan_en paths of the release 1.1 and 1.3 layouts at every corner"
-	@echo "make signoff      release 1.0 from RTL to GDS, then releases 1.1 and 1.3 by ECO, and the speed grade of release 1.4,"
-	@echo "                  each with the sign-off command"
+	@echo "make signoff      release 1.0 from RTL to GDS, then releases 1.1 and 1.3 by ECO, the speed grade of release 1.4"
+	@echo "                  and the compact derivative of release 1.5, each with the sign-off command"
 	@echo "make fast-synth, fast-final, fast-timing   release 1.4: the speed grade kyllini_sde_fast, into build/fast"
 	@echo "make fast-checks, fast-views, fast-views-check, fast-views-doc, fast-views-spef   its own checks and views"
 	@echo "make fast-baseline   the release 1.1 netlist placed at the grade's period, with the failing paths by class"
+	@echo "make compact-synth, compact-final, compact-timing   release 1.5: the compact derivative kyllini_sde_compact,"
+	@echo "                  into build/compact; compact-groute stops at global route"
+	@echo "make compact-checks, compact-views, compact-views-check, compact-views-doc, compact-views-spef   its own checks"
+	@echo "                  and views; compact-outline regenerates flow/compact_outline.tcl"
 	@echo "make views        hand-off views of the final layout to build/views"
 	@echo "make views-check  every view read back in fresh sessions and compared with sign-off's recorded slack"
 	@echo "make views-doc    tables of doc/views from the views and their readback"
@@ -77,7 +81,7 @@ eco-bench: vectors eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_eco_bench
 
 ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check fast-equivalence fast-gate \
-	fast-early fast-placed-check
+	fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
@@ -87,15 +91,17 @@ SIGNOFF_REPORT = build/signoff/kyllini_sde/report.json
 ECO_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco1/report.json
 ECO2_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco2/report.json
 FAST_SIGNOFF_REPORT = build/signoff/kyllini_sde_fast/report.json
+COMPACT_SIGNOFF_REPORT = build/signoff/kyllini_sde_compact/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
 
 signoff: vectors
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
-	$(MAKE) signoff-1.4 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-1.5 || status=1; \
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
-	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT))"; \
+	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT)),"\
+	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT))"; \
 	exit $$status
 
 signoff-1.0: vectors
@@ -144,6 +150,21 @@ signoff-1.4: vectors
 	$(MAKE) -k fast-checks; checks=$$?; \
 	verdict=$(call verdict,$(FAST_SIGNOFF_REPORT)); \
 	echo "make signoff-1.4: verdict $${verdict:-missing in $(FAST_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# Release 1.5: the compact derivative kyllini_sde_compact, synthesized and laid out afresh from the release 1.1
+# sources in a smaller outline with release 1.3's pin order, whose final DEF its [frozen] table reads; then its own
+# checks
+signoff-1.5: vectors
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-final
+	$(MAKE) eco2-final
+	$(MAKE) compact-final compact-timing compact-layout-image
+	rm -f $(COMPACT_SIGNOFF_REPORT)
+	signoff run $(COMPACT_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k compact-checks; checks=$$?; \
+	verdict=$(call verdict,$(COMPACT_SIGNOFF_REPORT)); \
+	echo "make signoff-1.5: verdict $${verdict:-missing in $(COMPACT_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # worst slack of each mode and corner before and after the release 1.3 ECO, in sign-off's timer

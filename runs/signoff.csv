@@ -14,6 +14,21 @@ kyllini_sde,setup_slack_ns,0.031635
 kyllini_sde,synth_cells,51092
 kyllini_sde,timed_endpoints,75890
 kyllini_sde,wire_length_um,810174
+kyllini_sde_compact,bench_slice_latency,5
+kyllini_sde_compact,bench_tile_cycles,16385
+kyllini_sde_compact,cell_area_um2,10899.5
+kyllini_sde_compact,core_area_um2,53815.4
+kyllini_sde_compact,die_area_um2,56380.5
+kyllini_sde_compact,excepted_endpoints,124
+kyllini_sde_compact,exceptions,33
+kyllini_sde_compact,hold_slack_ns,0.007306
+kyllini_sde_compact,max_delays_ns,0.84
+kyllini_sde_compact,period_ns,0.8417
+kyllini_sde_compact,power_mw,85.7069
+kyllini_sde_compact,setup_slack_ns,0.032348
+kyllini_sde_compact,synth_cells,50943
+kyllini_sde_compact,timed_endpoints,93762
+kyllini_sde_compact,wire_length_um,822917
 kyllini_sde_eco1,bench_slice_latency,5
 kyllini_sde_eco1,bench_tile_cycles,16385
 kyllini_sde_eco1,cell_area_um2,10739.6

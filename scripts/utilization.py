@@ -26,8 +26,12 @@ def main():
         core = check_floorplan.core_box(design)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         cells = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+        fill = 0.0
         for master, _ in design.components.values():
             width, height = design.sizes[master]
+            if master.startswith("FILLER"):
+                fill += width * height
+                continue
             kind = "taps" if master.startswith("TAPCELL") else "macros" if master.startswith("fakeram") else "cells"
             cells[kind] += width * height
     except (OSError, ValueError, KeyError, AttributeError) as error:
@@ -35,7 +39,11 @@ def main():
 
     utilization = 100.0 * sum(cells.values()) / core_area
     parts = ", ".join(f"{kind} {area:.1f}" for kind, area in cells.items())
-    print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.0f} um2; {parts} um2")
+    print(f"core {core[2] - core[0]:.3f} x {core[3] - core[1]:.3f} um, {core_area:.0f} um2; {parts} um2"
+          + (f", fill {fill:.1f} um2 left out" if fill else ""))
+    outside = core_area - cells["macros"]
+    print(f"standard cells and taps outside the macros: {100.0 * (cells['cells'] + cells['taps']) / outside:.1f}% "
+          f"of {outside:.0f} um2")
     verdict = "PASS" if abs(utilization - args.target) <= args.tolerance else "FAIL"
     line = f"{verdict} utilization: {utilization:.2f}% of the core, target {args.target:.0f}% within {args.tolerance:.1f} points"
     if verdict == "FAIL":
