@@ -267,3 +267,79 @@ in cycles.
      - The grade keeps the release 1.3 outline script as it is (``make -o flow/outline.tcl``) and its
        utilization is checked against the same target.
      - ``make fast-placed-check``; sign-off ``frozen`` (outline, pins, pin order) and ``goals``
+
+Compact derivative ``kyllini_sde_compact``
+------------------------------------------
+
+The derivative's section of the specification (:doc:`plan`, "Compact derivative ``kyllini_sde_compact``") was
+reviewed by a reviewer who had no part in it and got the requirements, the documents and the data of the first
+layout. The first layout (attempt a0 of ``runs/compact.rst``) had already been routed and signed off when the
+review ran, since a full layout takes minutes. No finding called for a change of the layout. The table keeps the
+findings, C1 to C6. The reviewer also worked through, without a fault, the outline arithmetic, the region widths and
+their cell densities (44% west, 47% engine column, 38% and 47% in the channels, 22% in slice at placement), the
+pins' edges, layers and order against release 1.3, macro grid, orientation and halos, the M7 bands, the clock tree
+(port registers within 13.6 ps of the mean at SS), hold at FF with ``scan_en`` timed, the scan chains (15 of 1,182 or
+1,183 flops on ``clk`` and 92 on ``pclk``), the Vt mix and power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The outline script rounds the height to 2.16 um and takes the width from the area, so near 183 um one height
+       step moves the ratio by about 2.4%. A netlist of 9,429 to 9,556 um2 or of 10,253 to 10,381 um2 (3% below,
+       4% above the derivative's 9,833) gives a core and die more than 1% off 1.6 to 1, which the floorplan check
+       fails. The goal of 57,600 um2 is only exceeded from 10,591 um2. The plan also said that rounding moves the
+       height by one row pitch, where it moves it by up to 1.08 um.
+     - low
+     - The outline is generated once from the derivative's netlist and committed. The plan now gives the netlist
+       areas for which the outline holds, and corrects the rounding figure.
+     - ``make compact-placed-check`` in CI; sign-off ``goals`` (``die_area_um2``)
+   * - C2
+     - The derivative lowers the south band's minimum to 5 um but keeps the 6 um soft blockages at the channel
+       mouths. Today they cover 6.0 of the band's 7.584 um under the channels. A netlist of 8,740 to 9,428 um2
+       would give a 181.44 um core, a 5.42 um band, and blockages reaching below the core.
+     - low
+     - None for this netlist. The plan states the margin, and a new netlist takes a new outline, whose floorplan
+       is checked again.
+     - ``make compact-placed-check``; the floorplan log's region line
+   * - C3
+     - The plan estimated the static drop near 2.2% by scaling release 1.3's drop with the power density, and
+       placed the drop in the standard-cell rails. Sign-off measured 1.77% on VDD and 1.70% on VSS, the worst
+       nodes at the SRAMs' supply pins (``buffer[1].bank[0]``, ``result_table[0]``). The worst standard-cell nodes,
+       1.54% and 1.49%, lie on rails fed from one end between an M7 stripe and a bank halo. The macros' 18 mW did not
+       move, so the power density argument overstated the rise.
+     - low
+     - The plan now gives the measured figures and where the drop lies. The grid is unchanged.
+     - Sign-off ``ir`` on the derivative's layout (``runs/signoff_kyllini_sde_compact.txt``)
+   * - C4
+     - The plan said that the crossbar's demand does not change with the outline and stays within two thirds of
+       the supply. Its own table has stack 2 at 1,851 crossing nets, 66.9% of 2,765 tracks. The narrower engine
+       column pushed logic into the channels: the east channel holds 68% more cell pins than in the release
+       placement, and its cells fill 61% of its free rows (65 to 72% between y = 10 and 80 um), with
+       ``PLACE_DENSITY`` at 0.62. The overflow edges were also misplaced in the text: the 11 west-channel edges lie
+       along bank 2 of buffer 1 only, and 6 vertical edges lie 6 to 8 um inside the channels.
+     - low
+     - The plan now says where the engine logic went, gives the channel density, and names the means for a larger
+       netlist (a density screen in the east channel, or a wider engine column). The layout routed with no
+       violation.
+     - ``scripts/route_supply.py`` and the global route congestion report of each attempt
+   * - C5
+     - The floorplan section said that the channel cells at each corridor mouth are held to 40% density. The soft
+       blockages of ``flow/scripts/keepouts.tcl`` have no density limit, and the mouths hold 1 to 6% of cell area
+       in both the release and the derivative.
+     - low
+     - The text now says that the mouths are kept nearly free of cells.
+     - ``make compact-placed-check`` (soft blockages at the mouths)
+   * - C6
+     - :doc:`integration` described the supply pins by one strap count, where the derivative has 14 VDD and 15 VSS
+       straps on M9 (release 1.3: 16 of each), and had no section on the derivative's outline, pins and drop.
+     - low
+     - :doc:`integration` has a section on the derivative with its outline, strap counts, pins and drop, from its
+       views (``doc/views_compact``).
+     - ``make compact-views-check`` and ``make compact-views-doc``

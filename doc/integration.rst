@@ -110,6 +110,75 @@ and its clock insertion delay, are:
 
 .. include:: views_fast/insertion.inc
 
+Compact derivative ``kyllini_sde_compact`` (release 1.5)
+--------------------------------------------------------
+
+The compact derivative ``kyllini_sde_compact`` has the function, ports, clock and constraints of releases 1.1 and
+1.3 in a smaller outline, for a slot of the chip that cannot take release 1.3 (``runs/compact.rst``). It is
+synthesized and laid out afresh, so its GDS, LEF, netlist, SPEF and timing views are its own. Its views are made by
+``make compact-views`` into ``build/compact/views`` under the same file names as release 1.3's, so the chip takes
+one set as a whole, and ``make compact-views-check`` reads them back and compares the LEF's pins with release 1.3's.
+
+What stays the same: every port, each pin on the same edge and layer and in the same order along that edge as in
+release 1.3, the constraints given under `Constraints`_ (clock, port budgets, reset bound of 840 ps and crossings),
+the 16 scan chains and their ports, the reserved M7 bands at the same pitch, supply straps of the same width and
+pitch on M9, and the release 1.3 function and latency. Its sign-off configuration holds the ports and the pin order
+frozen against the release 1.3 layout.
+
+What changes for the chip is listed below. Power and IR drop rest on the SRAMs' typical-only views and are estimates,
+from the derivative's whole sign-off run (``runs/signoff_kyllini_sde_compact.txt``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.3
+     - Compact derivative
+   * - Outline (die, the LEF's size)
+     - 334.8 by 209.52 um (70,147 um2)
+     - 300.024 by 187.92 um (56,381 um2)
+   * - Core
+     - 327.888 by 205.2 um at (3.456, 2.16) um
+     - 293.112 by 183.6 um at (3.456, 2.16) um
+   * - Pin positions
+     - as under `Pins`_
+     - release 1.3's, scaled by 0.895 along the west and east edges and 0.894 along the south edge, each on a
+       track of the pin layer; the table below lists them
+   * - ``VDD`` and ``VSS`` straps on M9
+     - 16 each
+     - 14 ``VDD`` and 15 ``VSS``, 1.6 um wide at 20.736 um, from y = 2.151 to 185.769 um
+   * - Reserved M7 bands
+     - 31 bands, 32.7% of the core width
+     - 28 bands, 33.0% of the core width, at the same 10.368 um pitch from the core's west edge
+   * - Power at the workload, TT
+     - 85.0 mW
+     - 85.7 mW
+   * - Power density
+     - 1.21 mW per 1,000 um2 of die
+     - 1.52 mW per 1,000 um2 of die
+   * - Static IR drop at TT, VDD and VSS (limit 3% each)
+     - 1.75% (12.2 mV) and 1.53% (10.7 mV)
+     - 1.77% (12.4 mV) and 1.70% (11.9 mV)
+
+A chip floorplan made for release 1.3 takes the derivative by moving the pins of each edge along it in proportion,
+since the order and layers are kept. The straps and bands of the chip grid above the block must be placed for the
+derivative's outline. The pins by port, in order along each edge, with the first and last pin centre of each port,
+are:
+
+.. include:: views_compact/pins.inc
+
+The worst slack of each port group in ``func``, from the derivative's flat view and, in parentheses, from its
+Liberty view, and its clock insertion delay, are:
+
+.. include:: views_compact/port_timing.inc
+
+.. include:: views_compact/insertion.inc
+
+The reset bound is shared between the chip and the block as for release 1.3 (see `Clocks and resets`_), with the
+derivative's own share:
+
+.. include:: views_compact/resets.inc
+
 Pins
 ----
 

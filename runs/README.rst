@@ -336,6 +336,36 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_fast.txt``, ``views_readback.rst``, ``releases.rst``
+   * - compact derivative, attempt 0: release settings in the 65% outline, placement and global route
+     - 50,943 cells
+     - global route, flow
+     - -26.1 ps
+     - -506 ps
+     - -0.7 ps
+     - 16
+     -
+     - 293.1 x 183.6 um
+     - ``compact.rst``
+   * - compact derivative, attempt 0 to GDS (``make compact-final``), sign-off timing groups
+     - 97afc1a
+     - sign-off
+     - +32.3 ps
+     - 0
+     - +7.3 ps
+     - 16
+     - 0
+     - 293.1 x 183.6 um
+     - ``compact.rst``
+   * - compact derivative, attempt 0, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` ports and pin order against release 1.3, die 56,381 um2)
+     - 97afc1a
+     - sign-off
+     - +32.3 ps
+     - 0
+     - +7.3 ps
+     - 16
+     - 0
+     - 293.1 x 183.6 um
+     - ``signoff_kyllini_sde_compact.txt``, ``compact.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -303,3 +303,40 @@ comparison was seen to fail once, on a copy of the release 1.3 LEF with ``dep_td
 
 The first readback on this layout failed because the excerpt ``runs/signoff_kyllini_sde_fast.txt`` had no slack lines
 by mode and corner yet. They were added from the run's ``report.json``, as for release 1.3.
+
+Release 1.5
+-----------
+
+``make compact-views compact-views-doc compact-views-check compact-views-spef`` (8 threads) on the compact
+derivative's layout of commit 97afc1a, against its recorded run (``--record-name kyllini_sde_compact``). The views
+are made from release 1.3's sign-off constraints (``constraints/kyllini_sde.func.sdc`` and
+``constraints/kyllini_sde_eco2.shift.sdc``, the latter timing ``scan_en``), and the readback compares the
+derivative's LEF with release 1.3's for each signal pin's edge, layer and place in the order along its edge
+(``--pin-order build/eco2/views/kyllini_sde.lef``, which ``make eco2-views`` rebuilt first). The readback ended::
+
+    PASS LEF size equals the die: 300.024 x 187.920 um, die 300.024 x 187.920
+    PASS LEF signal pins keep build/eco2/views/kyllini_sde.lef's edges, layers and order: 215 pins against 215
+         (36 west, 37 east, 142 south); 0 faults []
+    PASS worst setup as in the recorded sign-off run, ss.func: views 32.325 ps, runs/signoff_kyllini_sde_compact.txt 32.348 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 7.306 ps, runs/signoff_kyllini_sde_compact.txt 7.306 ps
+    PASS worst setup as in the recorded sign-off run, ss.shift: views 597.093 ps, runs/signoff_kyllini_sde_compact.txt 597.090 ps
+    PASS scan_en meets its budget in the netlist, ff.shift: setup 3266.378 ps, hold 37.008 ps at
+         buffer[0].bank[3].port.write_data[40]$_DFF_P_/SE
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 3266.07 ps, hold 36.864 ps at block/scan_en
+    PASS views readback: 59 items passed, 16 noted
+    PASS views doc: tables match 8 files in doc/views_compact, die 300.024 x 187.92 um, 215 signal pins
+
+The first readback passed its 59 items but failed its last step, the comparison with ``doc/views_compact``, which did
+not exist yet. ``make compact-views-doc`` wrote it, and the second readback, above, passed. At TT the views read
+``func`` setup 0.6 ps below sign-off (117.691 against 118.310 ps) and hold equal, shown as notes.
+``make compact-views-spef`` found the hand-off SPEF equal to the recorded run's extraction (100% of nets within 5%).
+
+The pin-order comparison (``pin_order_item`` in ``scripts/views_check.py``) was seen to fail once, on a copy of the
+derivative's LEF with the names of ``apb_pwdata[0]`` and ``apb_pwdata[1]`` swapped::
+
+    FAIL LEF signal pins keep build/eco2/views/kyllini_sde.lef's edges, layers and order: 215 pins against 215
+         (36 west, 37 east, 142 south); 1 faults ['south edge, place 57: apb_pwdata[1] where the reference has
+         apb_pwdata[0]']
+
+and ``tests/test_views_pin_order.py`` holds it to failing on swapped pins, a pin on another layer or edge, and a
+missing pin.
