@@ -366,6 +366,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 293.1 x 183.6 um
      - ``signoff_kyllini_sde_compact.txt``, ``compact.rst``
+   * - release 1.5 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, five releases (SIGNOFF PASS five times, record compared, layouts byte-identical)
+     - 54ecb44
+     - sign-off
+     - +32.3 ps
+     - 0
+     - +7.3 ps
+     -
+     - 0
+     - 293.1 x 183.6 um
+     - ``signoff_kyllini_sde_compact.txt``, ``releases.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

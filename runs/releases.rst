@@ -3,7 +3,8 @@ Releases
 
 Kyllini-SDE is delivered as one flat hard macro on ASAP7, ``kyllini_sde``. Release 1.0 is the layout of the RTL.
 Releases 1.1 and 1.3 are ECOs on the routed layout of the release before, and release 1.2 changed only the hand-off
-views. Release 1.4 adds a speed grade, ``kyllini_sde_fast``, in the outline and pins of release 1.3. A release run is
+views. Release 1.4 adds a speed grade, ``kyllini_sde_fast``, in the outline and pins of release 1.3, and release 1.5 a
+compact derivative, ``kyllini_sde_compact``, in a smaller outline with release 1.3's pin order. A release run is
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone beside the lock, with an empty build folder and HOME.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
@@ -15,6 +16,11 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Change
      - Release run
      - Outcome
+   * - 1.5
+     - see below
+     - compact derivative ``kyllini_sde_compact`` at 841.7 ps in a 56,381 um2 die
+     - clean clone of 54ecb44, 135 minutes
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.4 and the compact derivative, layouts byte-identical
    * - 1.4
      - 0934752
      - speed grade ``kyllini_sde_fast`` at 757.5 ps (1.320 GHz)
@@ -40,6 +46,30 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - layout of the RTL
      - clean clone of ef73bbd, 26 minutes
      - SIGNOFF PASS, layout byte-identical
+
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative ``kyllini_sde_compact``: the function of releases 1.1 and 1.3 at 841.7 ps,
+synthesized and laid out afresh at 65% starting utilization counting macros in a die of 300.024 by 187.92 um (56,381
+um2, goal at most 57,600 um2), with every pin on release 1.3's edge and layer and in its order (:doc:`compact`). It
+synthesizes the release 1.1 sources (``compact/design.json``) and lays them out under ``build/compact`` with its flow
+SDC (``constraints/kyllini_sde_compact.flow.sdc``), its outline (``flow/compact_outline.tcl``) and the settings of
+``flow/compact.mk`` over the release's. Its sign-off constraints are release 1.3's. Its RTL is that of release 1.1.
+
+The whole run ``signoff run signoff/kyllini_sde_compact.toml -j 8 --record`` on the layout of commit 97afc1a ended
+SIGNOFF PASS with 29 checks, ``frozen`` (ports and pin order against the release 1.3 layout) and ``goals`` among them
+(``runs/signoff_kyllini_sde_compact.txt``). Setup at SS has 32.3 ps, hold at FF 7.3 ps, and ``scan_en`` hold at FF
+37.0 ps (``runs/scan_en_ff_compact.txt``). Every own check passed on that layout (``make compact-checks``), and its
+views read back with no failure, each LEF pin on release 1.3's edge and layer and in its order (:doc:`views_readback`,
+Release 1.5).
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 54ecb44 beside the lock with an
+empty build folder and HOME, took 135 minutes. It rebuilt the layouts of releases 1.0, 1.1, 1.3 and 1.4 and the
+compact derivative byte for byte (``runs/release_1.*_final_def.sha256``) and ended SIGNOFF PASS for each, with 29,
+30, 30, 30 and 30 checks and record 17 of 17 for each. Every own check passed on all five layouts, the release 1.3
+added-cell check and slack comparison included. The commits after 54ecb44 change documents, records and the tools
+notes, and no input of a layout.
 
 Release 1.4
 -----------
