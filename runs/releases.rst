@@ -17,7 +17,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.5
-     - see below
+     - 7710e15
      - compact derivative ``kyllini_sde_compact`` at 841.7 ps in a 56,381 um2 die
      - clean clone of 54ecb44, 135 minutes
      - SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.4 and the compact derivative, layouts byte-identical
@@ -50,7 +50,8 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.5
 -----------
 
-Release 1.5 adds the compact derivative ``kyllini_sde_compact``: the function of releases 1.1 and 1.3 at 841.7 ps,
+Release 1.5 is commit 7710e15, which holds every one of its files and the record of its release run. It adds the
+compact derivative ``kyllini_sde_compact``: the function of releases 1.1 and 1.3 at 841.7 ps,
 synthesized and laid out afresh at 65% starting utilization counting macros in a die of 300.024 by 187.92 um (56,381
 um2, goal at most 57,600 um2), with every pin on release 1.3's edge and layer and in its order (:doc:`compact`). It
 synthesizes the release 1.1 sources (``compact/design.json``) and lays them out under ``build/compact`` with its flow

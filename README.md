@@ -12,16 +12,17 @@ in an outline 20% smaller with the same pins in the same order. The die holds fo
 
 ## Releases
 
-Releases 1.0, 1.1, 1.3 and 1.4 are signed off and stay buildable, and the compact derivative of release 1.5 is signed
-off. A release run is `make signoff SIGNOFF_ARGS=--release` on a clean clone. [Releases](runs/releases.rst) holds the history and [Runs](runs/README.rst) every layout run.
+Releases 1.0, 1.1, 1.3, 1.4 and 1.5 are signed off and stay buildable. A release run is `make signoff SIGNOFF_ARGS=--release` on a clean clone. [Releases](runs/releases.rst) holds the history and [Runs](runs/README.rst) every layout run.
 
-**Release 1.5** adds the compact derivative `kyllini_sde_compact`, the function of releases 1.1 and 1.3 at 841.7 ps,
+**Release 1.5** (commit 7710e15) adds the compact derivative `kyllini_sde_compact`, the function of releases 1.1 and 1.3 at 841.7 ps,
 laid out afresh at 65% starting utilization in a die of 300.024 by 187.92 um (56,381 um2, goal at most 57,600 um2,
 release 1.3 70,147 um2), with every pin on the edge and layer of release 1.3 and in its order. Its first layout with
 the release settings closed ([Compact derivative](runs/compact.rst)). The whole recorded sign-off run on the layout
 of commit 97afc1a ended SIGNOFF PASS (`runs/signoff_kyllini_sde_compact.txt`). Every own check passed on that layout, and its
 views read back with no failure, each pin on release 1.3's edge and layer and in its order
-([Views readback](runs/views_readback.rst)).
+([Views readback](runs/views_readback.rst)). Its release run on a clean clone of 54ecb44 (135 minutes) rebuilt all
+five layouts byte for byte and ended SIGNOFF PASS for each, with every own check passing. The commits after 54ecb44
+change records, documents and the tools notes, and no input of a layout.
 
 **Release 1.4** (commit 0934752) adds the speed grade `kyllini_sde_fast` at 757.5 ps (1.320 GHz), synthesized and
 laid out afresh in the outline and pins of release 1.3, and signed off with a whole recorded run on the layout of
