@@ -343,3 +343,100 @@ pins' edges, layers and order against release 1.3, macro grid, orientation and h
      - :doc:`integration` has a section on the derivative with its outline, strap counts, pins and drop, from its
        views (``doc/views_compact``).
      - ``make compact-views-check`` and ``make compact-views-doc``
+
+Spare cells and the metal-only ECO
+----------------------------------
+
+The specification of revisions B and B1 (:doc:`plan`, "Spare cells and metal-only ECOs", and the DEPTH_STALL and
+REVISION fields of :doc:`interface`) was reviewed by a reviewer who had no part in it and got the requirements, those
+documents and the kit's cell views. A first insertion trial ran while the review was under way, and the layout of
+revision B that is signed off was built after the fixes below. The reviewer also worked through, without a fault, the
+region widths from the macro positions, the group count, the tie nets' fanout (25, or 31 in the groups beside the APB
+registers, with no fanout or capacitance limit on the tie cell), and the port register's slack after the 380 ps
+budget of ``dep_tready``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 7 30 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - "Within about 70 core cycles" is one handshake of the status crossing, not the worst case. A stall one cycle
+       after a transfer starts waits for that handshake's four legs (two synchronizations into each clock) and then
+       its own transfer, about 126 core cycles plus the two new register stages. A testbench bound of 70 fails on
+       correct RTL, and the STATUS text of the earlier releases has the same fault.
+     - high
+     - :doc:`interface` gives the bound as 12 ``pclk`` cycles plus 10 core cycles (about 150 core cycles) for
+       DEPTH_STALL, and 12 plus 8 for the other bits, and says that a read before then may return either value.
+     - ``+test=depth_stall`` and ``+test=stall_clear`` of the revision B1 bench
+   * - M2
+     - The held bits were planned as an AND-OR and one inverter each. With the kit's inverted flip-flop output fed
+       back, ``AO22(s, a, ~s, QN)`` gives the complement of the held value, so the bit toggles every cycle while
+       the select is low. Each held bit needs a third cell, and a group's two flip-flops and one mux need three
+       inverters where the group had two.
+     - medium
+     - Each held bit is an AND-OR and an inverter on the register's output, which feeds back the true value, with
+       the select taken in both polarities from the crossing's existing nets. Each group holds four inverters.
+     - Sign-off ``equiv`` of revision B1 against the resynthesized patched RTL
+   * - M3
+     - The mapper takes cells by kind. The south part of B1 needs two AND-ORs, at least four inverters for the two
+       muxes and three more inversions, so it draws on a third group 65.6 um away, beyond the plan's own 52 um
+       limit, and a second change of the same size finds no AND-OR near the APB registers.
+     - medium
+     - The two groups beside the APB registers carry a second AND-OR and two more inverters with their ``pclk``
+       flip-flops. B1's south cells all map into those two groups.
+     - ``build/metal/pnr/metal_spares.txt`` of the revision B1 ECO stage (run record)
+   * - M4
+     - The detour model let the spare buffer drive the whole 105 um. In a detour an x1 cell drives at least one leg
+       at about 6.4 ps/fF, so at 52 um a detour through a spare gate costs about 150 ps, not 84. The full-path
+       distance is about 490 um, not 440, and the die's half perimeter is 544 um, not less.
+     - medium
+     - The plan's model now has one x1 leg and one buffered leg, a budget of 150 ps, and spare buffers about 70 um
+       apart on longer new nets, which the ECO stage inserts. The spare report fails above 52 um.
+     - ``make spare-report``; sign-off ``timing`` of revision B1 (the port register's buffered net)
+   * - M5
+     - A spare flip-flop on a clock leaf adds its pin and a stub of up to about 33 um (4.8 fF). That delays the
+       leaf's other sinks by about 8 ps at SS and 3.5 ps at FF, which costs setup on paths launched from the leaf
+       and hold on paths into it, with no cell of release 1.3 allowed to change. "No added skew" held only between
+       the spare and the flip-flop after it.
+     - medium
+     - The plan states the effect. The successor search counts a gated leaf 30 um farther and the longest stub is
+       69 um. Sign-off times revision B in both modes at every corner, and the release 1.3 figures stand beside it.
+     - Sign-off ``timing`` of revision B (``runs/signoff_kyllini_sde_spare.txt``)
+   * - M6
+     - At the first edge with ``rst_n`` low, ``dep_tvalid`` can still be 1 before that edge, so the rule "set at an
+       edge with ``dep_tvalid`` = 1 and ``dep_tready`` = 0" says set, while the reset table said no such edge sets
+       it. A stall shortly before ``rst_n`` falls may still be carried by a transfer under way, and stalls while
+       ``presetn`` is low wait and set STATUS afterwards. None of this was stated.
+     - medium
+     - :doc:`interface` counts only edges with ``rst_n`` high, allows either outcome for a stall within the status
+       bound before ``rst_n`` falls, and states that events pend across ``presetn`` and arrive after it.
+     - ``+test=stall_resets`` of the revision B1 bench
+   * - M7
+     - Nothing checks that the nets that B adds and B1 changes stay off M1, the power layers and the reserved M7
+       bands. The frozen check on base layers compares cells, not wires, and B's frozen placement might count the
+       removed fill cells as removed start cells.
+     - medium
+     - B routes its nets and B1 its changed nets on M2 to M7. B1's ``[frozen]`` names only M2 to M7 and V1 to V6
+       as layers that may change, and the own M7 band check runs on both layouts. B's frozen check passed with
+       placement kept and no exception, since the refilled fill cells take the names and places of those they
+       replace wherever no spare stands.
+     - Sign-off ``frozen`` of revisions B and B1; ``make spare-checks`` and ``make metal-checks`` (M7 bands)
+   * - M8
+     - The new crossing bit runs between spare instances, whose names match no entry of the crossing list, and
+       equivalence must match a register that the ECO may store inverted.
+     - low
+     - The B1 configuration lists the two spares that hold the crossing's new bit by name under the crossings of
+       the status crossing, and the change list names each spare after the register that it implements.
+     - Sign-off ``crossings`` and ``equiv`` of revision B1
+   * - M9
+     - The plan's 630 cells left out the ``pclk`` flip-flops, and "ahead of the nearest ungated flip-flop" chose the
+       chain where the text also said "whichever chain passes nearest".
+     - low
+     - The plan counts every cell (730, 1.2%) and gives one rule: the nearest scan flip-flop of the clock, with a
+       gated leaf counted 30 um farther.
+     - ``make spare-report`` (cells by kind, region and clock)

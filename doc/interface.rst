@@ -345,7 +345,7 @@ block.
      - STATUS
      - read, write 1 to clear
      - 0x0
-     - [0] PIX_FRAMING, [1] LUM_FRAMING, [2] BASE_RANGE
+     - [0] PIX_FRAMING, [1] LUM_FRAMING, [2] BASE_RANGE, [3] DEPTH_STALL (revision B1)
    * - 0x008
      - TILES
      - read
@@ -354,8 +354,8 @@ block.
    * - 0x00C
      - INFO
      - read
-     - ``CANDIDATES``
-     - [4:0] CANDIDATES
+     - ``CANDIDATES``, plus 0x100 in revision B1
+     - [4:0] CANDIDATES, [11:8] REVISION
 
 Unused bits read 0.
 
@@ -363,8 +363,16 @@ Unused bits read 0.
   register unchanged and answers with ``apb_pslverr`` = 1. The core takes the new value within about 70 core cycles,
   and blur applies it from the next tile that enters blur.
 * STATUS: bits are set by events in the core domain and stay set until a write of 1 clears them. When a set and a
-  clear of the same bit meet in one ``pclk`` cycle, the set wins. An event reaches the register within about 70 core
-  cycles.
+  clear of the same bit meet in one ``pclk`` cycle, the set wins. An event usually reaches the register within about
+  70 core cycles, one handshake of the status crossing. An event that just misses a transfer waits for the next one,
+  so the bound is 12 ``pclk`` cycles plus 8 core cycles (about 150 core cycles at the nominal clocks).
+* DEPTH_STALL (revision B1): set when a depth beat waits on the stitcher, that is at a rising edge of ``clk`` with
+  ``dep_tvalid`` = 1 and ``dep_tready`` = 0 while ``rst_n`` is high. One such edge is enough. The bit travels to
+  STATUS as the other events do and is cleared by a write of 1. A port register and the pending event add two core
+  cycles to the status path, so the bit is set within 12 ``pclk`` cycles plus 10 core cycles of the edge (about 150
+  core cycles at the nominal clocks), and usually within about 70. A read before then may return it set or clear.
+* REVISION: the layout revision of the block, 1 in revision B1 (``kyllini_sde_metal``). It reads 0 in releases 1.0 to
+  1.5 and in revision B (``kyllini_sde_spare``), as unused bits do there.
 * TILES: the count travels with the status transfers, so it lags the core by up to about 70 core cycles. It wraps at
   65,536.
 * A read of any other offset returns 0 with ``apb_pslverr`` = 1. A write to TILES, INFO or any other offset has no
@@ -388,9 +396,12 @@ Resets
        after ``rst_n`` rises. Both ports drop beats until a tile start. No tile enters blur before a settings
        transfer completes.
      - an access in the first cycle after the core reset completes normally; TILES becomes 0 and events of the
-       reset core are lost once the next status transfer arrives
+       reset core are lost once the next status transfer arrives. DEPTH_STALL is such an event: an edge at which
+       ``rst_n`` is low never sets it, and a stall within the last status bound before ``rst_n`` falls may set it or
+       be lost.
    * - ``presetn`` low
-     - keeps running with its copy of ITERATIONS
+     - keeps running with its copy of ITERATIONS; events, DEPTH_STALL included, stay pending and reach STATUS with
+       the status transfers after ``presetn`` rises
      - ``apb_pready`` is 0; registers take their reset values
    * - first cycle after ``presetn`` rises
      - takes ITERATIONS = 8 with the next settings transfer
@@ -422,7 +433,7 @@ Requests that meet
      - written one after the other, lane 0 first
    * - STATUS bit
      - a set from the core and a write-1 clear
-     - the set wins
+     - the set wins; this holds for DEPTH_STALL as for the other bits
    * - CTRL
      - an APB write during a settings transfer
      - the transfer carries the old value, and the next transfer the new one

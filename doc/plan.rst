@@ -905,3 +905,154 @@ under +50 ps; no endpoint was negative):
 
 Placed setup was met with OCV, uncertainty, scan flops and clock gates in, and global route had no edge over a
 layer's tracks, so the attempt went on to detailed routing.
+
+Spare cells and metal-only ECOs
+-------------------------------
+
+A change found after tape-out must be made in the metal layers alone, so the block carries spare cells. Revision B,
+``kyllini_sde_spare``, adds them to the routed layout of release 1.3 with the function of release 1.1 unchanged and no
+cell of release 1.3 moved, resized or removed. Revision B1, ``kyllini_sde_metal``, then makes a functional change by
+rewiring spare cells of B only, with every base layer of B unchanged. Both keep the limits, outline, pins, power grid
+and constraints of release 1.3, which stay buildable and byte-identical.
+
+Revision B1
+~~~~~~~~~~~
+
+B1 adds STATUS bit 3, DEPTH_STALL, and INFO bits 11:8, REVISION = 1 (:doc:`interface`). The RTL change is a patch on
+the release 1.1 sources (``eco/metal_rtl.patch``), written as the metal ECO builds it:
+
+* A register at the depth port takes ``dep_tvalid & ~dep_tready`` at every edge of ``clk`` and is cleared by the slice
+  reset. ``dep_tready`` arrives 380 ps into the cycle at the east edge, so the event is registered there before it
+  travels west and south to tile control.
+* Tile control keeps the event pending as bit 3 of its events, and the status crossing carries 20 bits instead of 19.
+* The APB registers keep STATUS bit 3 with the same set-over-clear rule as bits 0 to 2, and INFO returns the
+  constant 1 in bits 11:8 beside CANDIDATES.
+
+The change adds five registers and no clock, crossing or port. The ``clk`` domain gains three: the port register
+(``depth_stall_event``), ``tile_control.events_pending[3]`` and ``status_crossing.hold_data[19]``. The ``pclk``
+domain gains two: ``status_crossing.destination_data[19]`` and ``apb_registers.status[3]``. The new bit crosses with
+the other 19 under the same request and acknowledge, so the crossing scheme is unchanged. The read data registers
+``prdata[3]`` and ``prdata[8]`` exist in B already (TILES bits 3 and 8), and only the logic ahead of them changes. The
+kit's flip-flops give only an inverted output, so most new registers need an inverter on their output as well. In
+cells the change needs five scan flip-flops and 22 combinational cells (``eco/metal_change.tsv``): 3 for the port
+register's enable, reset and polarity, 3 for the pending bit's set, clear and reset, an AND-OR and an inverter for each
+of the two held bits (a 2:1 mux whose select comes in both polarities from the crossing, and the register's true
+output as the held value), 5 for the STATUS bit's set, clear, reset and polarity, 2 for ``prdata[3]`` and 4 for
+``prdata[8]``, which OR a new term into the existing logic ahead of the register. The port register is 260 um from
+tile control, so its output also runs through spare buffers.
+
+Spare cell plan
+~~~~~~~~~~~~~~~
+
+A change of B1's size uses about 27 cells in two places: the east edge, and the crossings and APB registers in the
+south band. The plan must carry that change, and another of the same size elsewhere, from the groups
+near each site. A group therefore holds about half of the combinational cells of such a change, so that two
+neighbouring groups carry one change and a region carries a change and a later fix. Each group holds 15 spare cells
+and one tie cell:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Number
+     - Function
+     - Reason
+   * - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - scan flip-flop
+     - new registers; two cover a pipeline stage and its enable or a pair of held bits
+   * - ``INVx1_ASAP7_75t_R``
+     - 4
+     - inversion
+     - the flip-flops' inverted outputs, and a mux's select and held value, need one each
+   * - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - NAND
+     - AND terms of enables and resets
+   * - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - NOR
+     - OR terms, and a synchronous reset on an inverted input
+   * - ``AOI21x1_ASAP7_75t_R``
+     - 1
+     - AND-OR-invert
+     - hold-or-set terms of sticky bits in one cell
+   * - ``OAI21x1_ASAP7_75t_R``
+     - 1
+     - OR-AND-invert
+     - clear-and-reset terms of sticky bits in one cell
+   * - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 2:1 mux with an inverter for the select
+     - the kit has no mux cell, and enable flip-flops are muxes ahead of plain ones
+   * - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - XOR
+     - compares, parity and polarity fixes
+   * - ``BUFx4f_ASAP7_75t_R``
+     - 1
+     - buffer
+     - drives a new net of up to about 100 um, or isolates a new load on a critical net
+   * - ``TIELOx1_ASAP7_75t_R``
+     - 1
+     - tie low
+     - holds every spare input of the group
+
+The cells are the x1 sizes and the regular threshold voltage, for low leakage, and none is on the flow's don't-use
+list. The groups in the south band within 25 um of a ``pclk`` scan register, which covers the APB registers and the
+APB side of both crossings, carry two more ``SDFHx1_ASAP7_75t_R`` clocked by ``pclk``, with an ``AO22x1_ASAP7_75t_R``
+and two inverters more, so that both held bits of a crossing fit in one group.
+
+Clocks and scan. A group's spare flip-flops of one clock are placed as a pair ahead of the nearest scan flip-flop of
+that clock, whichever chain it is on. A flip-flop whose leaf comes through a clock gate counts as 30 um farther,
+because a spare there captures only while that gate is open. The pair takes that flip-flop's clock leaf net, its
+``scan_en`` net and its scan input net, and the second spare's inverted output becomes that flip-flop's scan input.
+The spares are then sinks of their domain's clock tree on the same leaf, so the new chain links see no skew of their
+own. The stub and the two clock pins do load the leaf, by up to about 10 fF where the successor is farthest (69 um),
+which delays the leaf's other sinks by a few picoseconds at SS and less at FF. No cell of release 1.3 may be resized
+to make up for it, so sign-off's timing of revision B in both modes is the check. ``clk`` spares join chains 0 to 14
+and ``pclk`` spares chain 15. The spare report and the scan shift check give the chains' new lengths. D and every combinational input are tied low through the group's tie cell,
+and no spare output has a load.
+
+Distribution. The groups stand on a pitch of 36 um in every region that holds standard cells: the west pixel logic,
+both bank columns' channels, the engine column, the east region (the channel beside the result tables and slice) and
+the south band with the APB registers and the crossings. The regions are found from the macros' placement, each is
+divided into columns and rows of at most 36 um, and a group stands at the centre of each. That gives 45 groups: 10 in
+the west (two columns of five), five in each channel and in the engine column, 10 in the east (the table channel and
+slice, five each) and 10 in the south band. With 15 spares and a tie cell each, and 5 more spares in each of the two
+groups beside the APB registers, that is 730 cells (685 spares and 45 tie cells), 1.2% of release 1.3's 59,062
+placed cells.
+
+The pitch follows from the delay that an ECO adds to a path at 841.7 ps. At SS a ``BUFx4f_ASAP7_75t_R`` has an
+intrinsic delay of about 24 ps and a drive of about 1.6 ps/fF, an x1 gate about 6.4 ps/fF, and the flow's wire model
+gives 0.173 fF and 32.3 ohm per um. A net of L um then costs about 24 + 0.28 L + 0.0028 L^2 ps through the spare
+buffer and about 1.1 L + 0.0028 L^2 ps more than a local net when an x1 cell drives it. A detour to a group at d um
+and back is one x1 leg and one buffered leg. With the budget of an ECO path set at 150 ps (18% of the period, the
+margin of a path that was not among the critical ones), both legs fit for d up to about 52 um, and d = 33 um costs
+about 100 ps. The pitch of 36 um puts the farthest cell of a region about 33 um from its group's centre, and the spare
+report fails above 52 um. A longer new net takes the group's buffer, or a chain of spare buffers about 70 um apart,
+which is what the metal ECO stage does. A full path at 841.7 ps could cross about 490 um through one spare buffer,
+most of the die's half perimeter of 544 um, so timing alone would allow fewer groups; the pitch is set by the detour
+budget. The spare
+report measures the largest distance from any placed standard cell to the nearest group holding each kind on the
+final layout, and the figures are in the run record.
+
+Insertion. Revision B starts from the routed database of release 1.3, whose DEF must match the recorded checksum.
+Fill cells are removed, every cell of release 1.3 is locked, each group's cells are created at the group's centre and
+the legalizer moves only them to free sites. The tie nets, the spare flip-flops' clock, ``scan_en`` and scan nets and
+the scan input nets that they split are routed incrementally on M2 to M7, and nothing else is. Fill cells are then inserted
+again. They are the only cells of release 1.3 that change, because spare cells now stand where some of them stood.
+
+Metal-only ECO method
+~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only ECO starts from B's final database and leaves every cell, fill included, in its place with its master.
+The change is written as a list of new cells by function, each input given as an existing net of B or the output of
+another new cell, and a list of existing pins that move to a new net (``eco/metal_change.tsv``). A script maps each
+new cell onto the unused spare of that kind nearest to the pins that it connects, taking cells in the order of the
+list so that a cell's neighbours are placed first, and writes the spares used and the nets changed. A spare input
+that the change uses leaves the tie net, an output that it uses drives a new net, and nothing is added, moved or
+resized. Only the changed nets are routed again, on the signal layers M2 to M7 with their vias. The reserved M7
+bands stay obstructed and the power layers M8 and M9 are not touched. Timing is repaired with spares alone: a new
+path that misses is mapped again onto nearer spares, or a spare buffer is put on its long net. Equivalence with the
+resynthesized patched RTL proves the rewired netlist, and the frozen check proves that no base layer changed.
