@@ -16,9 +16,12 @@ include tools/eco.mk
 include tools/eco2.mk
 include tools/fast.mk
 include tools/compact.mk
+include tools/spare.mk
+include tools/metal.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
+	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 spare-checks spare-report spare-report-fault \
+	spare-scan-en metal-checks metal-spare-report metal-scan-en eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
 	views-spef clean
 
@@ -92,16 +95,19 @@ ECO_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco1/report.json
 ECO2_SIGNOFF_REPORT = build/signoff/kyllini_sde_eco2/report.json
 FAST_SIGNOFF_REPORT = build/signoff/kyllini_sde_fast/report.json
 COMPACT_SIGNOFF_REPORT = build/signoff/kyllini_sde_compact/report.json
+SPARE_SIGNOFF_REPORT = build/signoff/kyllini_sde_spare/report.json
+METAL_SIGNOFF_REPORT = build/signoff/kyllini_sde_metal/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
 
 signoff: vectors
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
-	$(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-1.5 || status=1; \
+	$(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-1.5 || status=1; $(MAKE) signoff-1.6 || status=1; \
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
 	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT)),"\
-	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT))"; \
+	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT)), revision B $(call verdict,$(SPARE_SIGNOFF_REPORT)),"\
+	  "revision B1 $(call verdict,$(METAL_SIGNOFF_REPORT))"; \
 	exit $$status
 
 signoff-1.0: vectors
@@ -166,6 +172,59 @@ signoff-1.5: vectors
 	verdict=$(call verdict,$(COMPACT_SIGNOFF_REPORT)); \
 	echo "make signoff-1.5: verdict $${verdict:-missing in $(COMPACT_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# Release 1.6: revision B, spare cells in the release 1.3 layout, and revision B1, the metal-only ECO on it; each
+# signed off with its own configuration and followed by the own checks, the spare report among them
+signoff-1.6: vectors
+	$(MAKE) eco-sources eco-synth
+	$(MAKE) eco-final
+	$(MAKE) eco2-final
+	$(MAKE) spare-final spare-timing spare-layout-image
+	rm -f $(SPARE_SIGNOFF_REPORT)
+	signoff run $(SPARE_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k spare-checks spare-report spare-report-fault spare-scan-en; checks=$$?; \
+	verdict=$(call verdict,$(SPARE_SIGNOFF_REPORT)); \
+	echo "make signoff-1.6: revision B verdict $${verdict:-missing in $(SPARE_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+	$(MAKE) metal-sources metal-synth
+	$(MAKE) metal-final metal-timing metal-layout-image
+	rm -f $(METAL_SIGNOFF_REPORT)
+	signoff run $(METAL_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k metal-checks metal-spare-report metal-scan-en; checks=$$?; \
+	verdict=$(call verdict,$(METAL_SIGNOFF_REPORT)); \
+	echo "make signoff-1.6: revision B1 verdict $${verdict:-missing in $(METAL_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# own checks of revisions B and B1
+spare-checks: $(SPARE_PNR_DIR)/final.lef $(SPARE_PNR_DIR)/final.spef
+	$(MAKE) -k checks PNR_DIR=$(SPARE_PNR_DIR) CHECKS_DIR=$(SPARE_DIR)/checks SCAN_DB=$(SPARE_PNR_DIR)/final.odb \
+		RTL_FILES="$(ECO_RTL_FILES)" RESET_NETLIST=$(ECO_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def
+
+spare-report: $(SPARE_PNR_DIR)/final.odb
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_PNR_DIR)/final.def --plan $(SPARE_PLAN) \
+	  --json $(SPARE_DIR)/spare_report.json
+
+# the report must fail on a copy of the layout with one spare input left floating
+spare-report-fault: $(SPARE_PNR_DIR)/final.odb
+	mkdir -p $(SPARE_DIR)/fault
+	$(PYTHON) scripts/spare_fault_copy.py --def $(SPARE_PNR_DIR)/final.def --out $(SPARE_DIR)/fault/final.def
+	! $(PYTHON) scripts/spare_report.py --def $(SPARE_DIR)/fault/final.def --plan $(SPARE_PLAN) || \
+	  { echo "FAIL spare report: passed a layout with a floating spare input"; exit 1; }
+	@echo "PASS spare report: failed on the copy with a floating spare input"
+
+spare-scan-en: spare-final
+	$(MAKE) pnr-scan-en PNR_DIR=$(SPARE_PNR_DIR) -o $(SPARE_PNR_DIR)/final.odb
+
+metal-checks: $(METAL_PNR_DIR)/final.lef $(METAL_PNR_DIR)/final.spef
+	$(MAKE) -k checks PNR_DIR=$(METAL_PNR_DIR) CHECKS_DIR=$(METAL_DIR)/checks SCAN_DB=$(METAL_PNR_DIR)/final.odb \
+		RTL_FILES="$(METAL_RTL_FILES)" RESET_NETLIST=$(METAL_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def
+
+metal-spare-report: $(METAL_PNR_DIR)/final.odb
+	$(PYTHON) scripts/spare_report.py --def $(METAL_PNR_DIR)/final.def --plan $(SPARE_PLAN) --allow-used \
+	  --json $(METAL_DIR)/spare_report.json
+
+metal-scan-en: metal-final
+	$(MAKE) pnr-scan-en PNR_DIR=$(METAL_PNR_DIR) -o $(METAL_PNR_DIR)/final.odb
 
 # worst slack of each mode and corner before and after the release 1.3 ECO, in sign-off's timer
 eco2-slack-compare:
