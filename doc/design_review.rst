@@ -387,8 +387,9 @@ budget of ``dep_tready``.
        muxes and three more inversions, so it draws on a third group 65.6 um away, beyond the plan's own 52 um
        limit, and a second change of the same size finds no AND-OR near the APB registers.
      - medium
-     - The two groups beside the APB registers carry a second AND-OR and two more inverters with their ``pclk``
-       flip-flops. B1's south cells all map into those two groups.
+     - The two groups beside the APB registers carry a second AND-OR, two more inverters, two more NORs and one
+       more AND-OR-invert and OR-AND-invert with their ``pclk`` flip-flops. B1's south cells all map into those two
+       groups, and the spare report on B1 measures what is left near them.
      - ``build/metal/pnr/metal_spares.txt`` of the revision B1 ECO stage (run record)
    * - M4
      - The detour model let the spare buffer drive the whole 105 um. In a detour an x1 cell drives at least one leg
@@ -404,8 +405,10 @@ budget of ``dep_tready``.
        and hold on paths into it, with no cell of release 1.3 allowed to change. "No added skew" held only between
        the spare and the flip-flop after it.
      - medium
-     - The plan states the effect. The successor search counts a gated leaf 30 um farther and the longest stub is
-       69 um. Sign-off times revision B in both modes at every corner, and the release 1.3 figures stand beside it.
+     - The plan states the effect. A first build put three pairs on one leaf in slice, with 107 um of stubs, and
+       the worst setup path, launched from that leaf, fell from +31.6 to +15.0 ps. A leaf now takes one pair at
+       most, and a gated leaf counts 30 um farther. Sign-off times revision B in both modes at every corner, and the
+       release 1.3 figures stand beside it.
      - Sign-off ``timing`` of revision B (``runs/signoff_kyllini_sde_spare.txt``)
    * - M6
      - At the first edge with ``rst_n`` low, ``dep_tvalid`` can still be 1 before that edge, so the rule "set at an
@@ -437,6 +440,6 @@ budget of ``dep_tready``.
      - The plan's 630 cells left out the ``pclk`` flip-flops, and "ahead of the nearest ungated flip-flop" chose the
        chain where the text also said "whichever chain passes nearest".
      - low
-     - The plan counts every cell (730, 1.2%) and gives one rule: the nearest scan flip-flop of the clock, with a
+     - The plan counts every cell (738, 1.2%) and gives one rule: the nearest scan flip-flop of the clock, with a
        gated leaf counted 30 um farther.
      - ``make spare-report`` (cells by kind, region and clock)

@@ -1001,15 +1001,17 @@ and one tie cell:
 The cells are the x1 sizes and the regular threshold voltage, for low leakage, and none is on the flow's don't-use
 list. The groups in the south band within 25 um of a ``pclk`` scan register, which covers the APB registers and the
 APB side of both crossings, carry two more ``SDFHx1_ASAP7_75t_R`` clocked by ``pclk``, with an ``AO22x1_ASAP7_75t_R``
-and two inverters more, so that both held bits of a crossing fit in one group.
+and two inverters more, so that both held bits of a crossing fit in one group, and with two more NOR and one more
+AND-OR-invert and OR-AND-invert, so that a change there leaves some of each for the next one.
 
 Clocks and scan. A group's spare flip-flops of one clock are placed as a pair ahead of the nearest scan flip-flop of
-that clock, whichever chain it is on. A flip-flop whose leaf comes through a clock gate counts as 30 um farther,
-because a spare there captures only while that gate is open. The pair takes that flip-flop's clock leaf net, its
+that clock, whichever chain it is on, and a clock leaf takes one pair at most. A flip-flop whose leaf comes through a
+clock gate counts as 30 um farther, because a spare there captures only while that gate is open. The pair takes that flip-flop's clock leaf net, its
 ``scan_en`` net and its scan input net, and the second spare's inverted output becomes that flip-flop's scan input.
 The spares are then sinks of their domain's clock tree on the same leaf, so the new chain links see no skew of their
-own. The stub and the two clock pins do load the leaf, by up to about 10 fF where the successor is farthest (69 um),
-which delays the leaf's other sinks by a few picoseconds at SS and less at FF. No cell of release 1.3 may be resized
+own. The stub and the two clock pins do load the leaf, which delays the leaf's other sinks by a few picoseconds at SS and
+less at FF; a leaf that took three pairs in a first build (107 um of stubs) cost the worst setup path 16.6 ps, hence
+the limit of one pair. No cell of release 1.3 may be resized
 to make up for it, so sign-off's timing of revision B in both modes is the check. ``clk`` spares join chains 0 to 14
 and ``pclk`` spares chain 15. The spare report and the scan shift check give the chains' new lengths. D and every combinational input are tied low through the group's tie cell,
 and no spare output has a load.
@@ -1019,8 +1021,8 @@ both bank columns' channels, the engine column, the east region (the channel bes
 the south band with the APB registers and the crossings. The regions are found from the macros' placement, each is
 divided into columns and rows of at most 36 um, and a group stands at the centre of each. That gives 45 groups: 10 in
 the west (two columns of five), five in each channel and in the engine column, 10 in the east (the table channel and
-slice, five each) and 10 in the south band. With 15 spares and a tie cell each, and 5 more spares in each of the two
-groups beside the APB registers, that is 730 cells (685 spares and 45 tie cells), 1.2% of release 1.3's 59,062
+slice, five each) and 10 in the south band. With 15 spares and a tie cell each, and 9 more spares in each of the two
+groups beside the APB registers, that is 738 cells (693 spares and 45 tie cells), 1.2% of release 1.3's 59,062
 placed cells.
 
 The pitch follows from the delay that an ECO adds to a path at 841.7 ps. At SS a ``BUFx4f_ASAP7_75t_R`` has an

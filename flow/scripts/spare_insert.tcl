@@ -122,15 +122,16 @@ set group_kinds {
   xor2  XOR2x1_ASAP7_75t_R 1
   buf   BUFx4f_ASAP7_75t_R 1
 }
-# near the APB registers a second held bit's mux and its inverters come with the pclk flops
+# near the APB registers the pclk flops come with a second held bit's mux and inverters, and with twice the sticky
+# bit and read-data gates, since a change there meets both crossings and the registers at once
 set pclk_kinds {
   dff   SDFHx1_ASAP7_75t_R 2
   pdff  SDFHx1_ASAP7_75t_R 2
   inv   INVx1_ASAP7_75t_R 6
   nand2 NAND2x1_ASAP7_75t_R 2
-  nor2  NOR2x1_ASAP7_75t_R 2
-  aoi21 AOI21x1_ASAP7_75t_R 1
-  oai21 OAI21x1_ASAP7_75t_R 1
+  nor2  NOR2x1_ASAP7_75t_R 4
+  aoi21 AOI21x1_ASAP7_75t_R 2
+  oai21 OAI21x1_ASAP7_75t_R 2
   ao22  AO22x1_ASAP7_75t_R 2
   xor2  XOR2x1_ASAP7_75t_R 1
   buf   BUFx4f_ASAP7_75t_R 1
@@ -206,9 +207,10 @@ global_connect
 
 # Spare flops go into a chain in pairs ahead of the nearest scan flop of their domain and take its clock leaf and
 # scan_en nets, so that the new links see no added skew in shift. A leaf behind a clock gate counts as
-# SPARE_GATED_PENALTY farther, because a spare there captures only while that gate is open.
+# SPARE_GATED_PENALTY farther, because a spare there captures only while that gate is open, and a leaf takes one
+# pair at most, to keep the delay that the added pins put on its other sinks small.
 set touched {}
-set used_successor {}
+set used_leaf {}
 set chain_file [open $stage_dir/spare_chains.txt w]
 dict for {group members} $spares {
   foreach {kind domain} {dff clk pdff pclk} {
@@ -226,7 +228,7 @@ dict for {group members} $spares {
     set best_distance 0
     set best_cost 0
     foreach candidate [dict get $successors $domain] {
-      if {[dict exists $used_successor [$candidate getName]]} {
+      if {[dict exists $used_leaf [[[$candidate findITerm CLK] getNet] getName]]} {
         continue
       }
       lassign [centre $candidate] cx cy
@@ -241,8 +243,8 @@ dict for {group members} $spares {
     if {$best eq "NULL"} {
       error "spare: no $domain scan flop for $group"
     }
-    dict set used_successor [$best getName] 1
     set clock_net [[$best findITerm CLK] getNet]
+    dict set used_leaf [$clock_net getName] 1
     set enable_net [[$best findITerm SE] getNet]
     set scan_net [[$best findITerm SI] getNet]
     dict set touched [$clock_net getName] $clock_net
