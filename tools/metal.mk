@@ -12,6 +12,7 @@ METAL_START_DB    = $(SPARE_PNR_DIR)/final.odb
 METAL_START_DEF   = $(SPARE_PNR_DIR)/final.def
 METAL_START_SHA256 = runs/revision_b_final_def.sha256
 METAL_CHANGE      = eco/metal_change.tsv
+METAL_SDC_func    = constraints/$(DESIGN_NAME)_metal.func.sdc
 export METAL_CHANGE
 
 # the stage reports with release 1.3's shift constraints, which time scan_en
@@ -80,9 +81,10 @@ $(METAL_PNR_DIR)/final.spef: $(METAL_PNR_DIR)/final.odb $(STAGE_DEPS) $(FLOW_SCR
 	-log $(METAL_PNR_DIR)/logs/extract.log $(FLOW_SCRIPTS)/extract.tcl
 
 $(METAL_PNR_DIR)/reports/%.rpt: $(METAL_PNR_DIR)/final.spef $(STAGE_DEPS) $(FLOW_SCRIPTS)/timing_report.tcl \
-		constraints/$(DESIGN_NAME).func.sdc $(ECO2_SDC_shift)
+		$(METAL_SDC_func) $(ECO2_SDC_shift)
 	mkdir -p $(METAL_PNR_DIR)/reports
-	IN_DB=$(METAL_PNR_DIR)/final.odb SPEF_FILE=$< VIEW=$* REPORT_FILE=$@ MODE_SDC_shift=$(ECO2_SDC_shift) \
+	IN_DB=$(METAL_PNR_DIR)/final.odb SPEF_FILE=$< VIEW=$* REPORT_FILE=$@ MODE_SDC_func=$(METAL_SDC_func) \
+	MODE_SDC_shift=$(ECO2_SDC_shift) \
 	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(METAL_PNR_DIR)/logs/timing_$*.log $(FLOW_SCRIPTS)/timing_report.tcl
 
