@@ -21,7 +21,8 @@ include tools/metal.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
 	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 spare-checks spare-report spare-report-fault \
-	spare-scan-en metal-checks metal-spare-report metal-scan-en eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
+	spare-scan-en metal-checks metal-spare-report metal-scan-en metal-views metal-views-check metal-views-doc metal-views-spef \
+	eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
 	views-spef clean
 
@@ -195,6 +196,24 @@ signoff-1.6: vectors
 	echo "make signoff-1.6: revision B1 verdict $${verdict:-missing in $(METAL_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
+# hand-off views of revision B1, with scan_en timed in shift as in release 1.3, and its pins held to release 1.3's
+METAL_VIEWS = PNR_DIR=$(METAL_PNR_DIR) VIEWS_DIR=$(METAL_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_metal VIEWS_DOC_CHECK=1 \
+	VIEWS_DOC_OUT=doc/views_metal VIEWS_SAME_PINS=$(ECO2_DIR)/views/kyllini_sde.lef VIEW_SDC_func=$(METAL_SDC_func) \
+	VIEW_SDC_shift=$(ECO2_SDC_shift) \
+	HANDOFF_FREED_shift= VIEWS_TIMED_shift=scan_en -o $(METAL_PNR_DIR)/final.odb
+
+metal-views: metal-final
+	$(MAKE) views $(METAL_VIEWS)
+
+metal-views-check: metal-final metal-timing eco2-views
+	$(MAKE) views-check $(METAL_VIEWS)
+
+metal-views-doc:
+	$(MAKE) views-doc $(METAL_VIEWS)
+
+metal-views-spef: metal-final
+	$(MAKE) views-spef $(METAL_VIEWS)
+
 # own checks of revisions B and B1
 spare-checks: $(SPARE_PNR_DIR)/final.lef $(SPARE_PNR_DIR)/final.spef
 	$(MAKE) -k checks PNR_DIR=$(SPARE_PNR_DIR) CHECKS_DIR=$(SPARE_DIR)/checks SCAN_DB=$(SPARE_PNR_DIR)/final.odb \
@@ -217,7 +236,8 @@ spare-scan-en: spare-final
 
 metal-checks: $(METAL_PNR_DIR)/final.lef $(METAL_PNR_DIR)/final.spef
 	$(MAKE) -k checks PNR_DIR=$(METAL_PNR_DIR) CHECKS_DIR=$(METAL_DIR)/checks SCAN_DB=$(METAL_PNR_DIR)/final.odb \
-		RTL_FILES="$(METAL_RTL_FILES)" RESET_NETLIST=$(METAL_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def
+		RTL_FILES="$(METAL_RTL_FILES)" RESET_NETLIST=$(METAL_NETLIST) UTILIZATION_DEF=$(PNR_DIR)/2_4_scan_swap.def \
+		SKEW_SDC=$(METAL_SDC_func)
 
 metal-spare-report: $(METAL_PNR_DIR)/final.odb
 	$(PYTHON) scripts/spare_report.py --def $(METAL_PNR_DIR)/final.def --plan $(SPARE_PLAN) --allow-used \
