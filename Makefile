@@ -19,7 +19,7 @@ include tools/compact.mk
 include tools/spare.mk
 include tools/metal.mk
 
-.PHONY: cell-kinds help vectors model-test bench eco-bench eco-frozen-check lint ci early placed-check signoff \
+.PHONY: cell-kinds help vectors model-test bench eco-bench metal-ci eco-frozen-check lint ci early placed-check signoff \
 	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 spare-checks spare-report spare-report-fault \
 	spare-scan-en metal-checks metal-spare-report metal-scan-en metal-views metal-views-check metal-views-doc metal-views-spef \
 	eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
@@ -84,8 +84,12 @@ placed-check: pnr-place
 eco-bench: vectors eco-sources
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_eco_bench
 
-ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check fast-equivalence fast-gate \
-	fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check
+# revision B1: the patches applied, and the patched bench, its new run among them, against the B1 configuration
+metal-ci: vectors metal-sources
+	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out build/signoff_metal_ci
+
+ci: model-test bench eco-bench metal-ci synth equivalence pnr-place pnr-gate early placed-check fast-equivalence \
+	fast-gate fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,

@@ -372,7 +372,7 @@ budget of ``dep_tready``.
      - high
      - :doc:`interface` gives the bound as 12 ``pclk`` cycles plus 10 core cycles (about 150 core cycles) for
        DEPTH_STALL, and 12 plus 8 for the other bits, and says that a read before then may return either value.
-     - ``+test=depth_stall`` and ``+test=stall_clear`` of the revision B1 bench
+     - ``+test=depth_stall`` of the revision B1 bench
    * - M2
      - The held bits were planned as an AND-OR and one inverter each. With the kit's inverted flip-flop output fed
        back, ``AO22(s, a, ~s, QN)`` gives the complement of the held value, so the bit toggles every cycle while
@@ -418,7 +418,7 @@ budget of ``dep_tready``.
      - medium
      - :doc:`interface` counts only edges with ``rst_n`` high, allows either outcome for a stall within the status
        bound before ``rst_n`` falls, and states that events pend across ``presetn`` and arrive after it.
-     - ``+test=stall_resets`` of the revision B1 bench
+     - ``+test=core_reset`` and ``+test=apb_reset`` of the revision B1 bench
    * - M7
      - Nothing checks that the nets that B adds and B1 changes stay off M1, the power layers and the reserved M7
        bands. The frozen check on base layers compares cells, not wires, and B's frozen placement might count the
