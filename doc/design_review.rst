@@ -424,8 +424,9 @@ budget of ``dep_tready``.
        bands. The frozen check on base layers compares cells, not wires, and B's frozen placement might count the
        removed fill cells as removed start cells.
      - medium
-     - B routes its nets and B1 its changed nets on M2 to M7. B1's ``[frozen]`` names only M2 to M7 and V1 to V6
-       as layers that may change, and the own M7 band check runs on both layouts. B's frozen check passed with
+     - B routes its nets and B1 its changed nets on M2 to M7. B1's ``[frozen]`` keeps base layers and holds V7,
+       M8, V8 and M9 unchanged. M1 cannot be held, since every new connection to a cell pin lands a V1 via on it;
+       the changed nets of B1 carry 312 V1 vias and no M1 wire. The own M7 band check runs on both layouts. B's frozen check passed with
        placement kept and no exception, since the refilled fill cells take the names and places of those they
        replace wherever no spare stands.
      - Sign-off ``frozen`` of revisions B and B1; ``make spare-checks`` and ``make metal-checks`` (M7 bands)

@@ -1054,7 +1054,8 @@ another new cell, and a list of existing pins that move to a new net (``eco/meta
 new cell onto the unused spare of that kind nearest to the pins that it connects, taking cells in the order of the
 list so that a cell's neighbours are placed first, and writes the spares used and the nets changed. A spare input
 that the change uses leaves the tie net, an output that it uses drives a new net, and nothing is added, moved or
-resized. Only the changed nets are routed again, on the signal layers M2 to M7 with their vias. The reserved M7
-bands stay obstructed and the power layers M8 and M9 are not touched. Timing is repaired with spares alone: a new
+resized. Only the changed nets are routed again, on the signal layers M2 to M7 with their vias, and a V1 via at each
+newly connected pin lands on the cell's M1 pin. The reserved M7 bands stay obstructed and the power layers M8 and M9
+are not touched. Timing is repaired with spares alone: a new
 path that misses is mapped again onto nearer spares, or a spare buffer is put on its long net. Equivalence with the
 resynthesized patched RTL proves the rewired netlist, and the frozen check proves that no base layer changed.
