@@ -76,19 +76,19 @@ kyllini_sde_fast,timed_endpoints,93762
 kyllini_sde_fast,wire_length_um,814822
 kyllini_sde_metal,bench_slice_latency,5
 kyllini_sde_metal,bench_tile_cycles,16385
-kyllini_sde_metal,cell_area_um2,10829.5
+kyllini_sde_metal,cell_area_um2,10830.3
 kyllini_sde_metal,core_area_um2,67282.6
 kyllini_sde_metal,die_area_um2,70147.3
-kyllini_sde_metal,excepted_endpoints,124
+kyllini_sde_metal,excepted_endpoints,126
 kyllini_sde_metal,exceptions,33
-kyllini_sde_metal,hold_slack_ns,0.002653
+kyllini_sde_metal,hold_slack_ns,0.002658
 kyllini_sde_metal,max_delays_ns,0.84
 kyllini_sde_metal,period_ns,0.8417
-kyllini_sde_metal,power_mw,85.1261
-kyllini_sde_metal,setup_slack_ns,-0.394693
+kyllini_sde_metal,power_mw,85.1294
+kyllini_sde_metal,setup_slack_ns,0.025211
 kyllini_sde_metal,synth_cells,50974
 kyllini_sde_metal,timed_endpoints,94054
-kyllini_sde_metal,wire_length_um,814118
+kyllini_sde_metal,wire_length_um,814326
 kyllini_sde_spare,bench_slice_latency,5
 kyllini_sde_spare,bench_tile_cycles,16385
 kyllini_sde_spare,cell_area_um2,10830.3
