@@ -22,7 +22,7 @@ METAL_RUN = mkdir -p $(METAL_PNR_DIR)/logs && \
 	$(LAYPNR) -threads $(NUM_CORES) -no_init -no_splash -exit \
 	-log $(METAL_PNR_DIR)/logs/$(2).log $(FLOW_SCRIPTS)/$(3)
 
-.PHONY: metal-sources metal-bench metal-synth metal-equivalence metal-final metal-timing metal-layout-image
+.PHONY: metal-paths metal-sources metal-bench metal-synth metal-equivalence metal-final metal-timing metal-layout-image
 
 # the release 1.1 sources with the revision B1 patches on top
 $(METAL_SRC)/.done: eco/rtl.patch eco/tb.patch eco/metal_rtl.patch eco/metal_tb.patch $(RTL_FILES) \
@@ -94,3 +94,14 @@ metal-timing: $(foreach view,$(TIMING_VIEWS),$(METAL_PNR_DIR)/reports/$(view).rp
 metal-layout-image: $(METAL_PNR_DIR)/final.odb
 	DEF_FILE=$(METAL_PNR_DIR)/final.def IMAGE_FILE=runs/kyllini_sde_metal_layout.png QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
+
+# worst setup and hold through every spare that the ECO used, in func with slow and fast corners
+$(METAL_PNR_DIR)/reports/eco_paths.rpt: $(METAL_PNR_DIR)/final.odb $(FLOW_SCRIPTS)/eco_paths.tcl $(METAL_SDC_func)
+	mkdir -p $(METAL_PNR_DIR)/reports
+	awk -F'\t' 'NR > 1 {print $$3}' $(METAL_PNR_DIR)/metal_spares.txt > $(METAL_PNR_DIR)/used_spares.txt
+	IN_DB=$< ECO_CELLS_FILE=$(METAL_PNR_DIR)/used_spares.txt REPORT_FILE=$@ SDC_FILE=$(METAL_SDC_func) \
+	  ECO_GUIDE_INPUT_DELAY= $(LAYPNR) -threads $(NUM_CORES) \
+	  -no_init -no_splash -exit -log $(METAL_PNR_DIR)/logs/eco_paths.log $(FLOW_SCRIPTS)/eco_paths.tcl
+
+metal-paths: $(METAL_PNR_DIR)/reports/eco_paths.rpt
+	cat $<
