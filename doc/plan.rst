@@ -934,7 +934,7 @@ domain gains two: ``status_crossing.destination_data[19]`` and ``apb_registers.s
 the other 19 under the same request and acknowledge, so the crossing scheme is unchanged. The read data registers
 ``prdata[3]`` and ``prdata[8]`` exist in B already (TILES bits 3 and 8), and only the logic ahead of them changes. The
 kit's flip-flops give only an inverted output, so most new registers need an inverter on their output as well. In
-cells the change needs five scan flip-flops and 22 combinational cells (``eco/metal_change.tsv``): 3 for the port
+cells the change needs five scan flip-flops and 21 combinational cells (``eco/metal_change.tsv``): 3 for the port
 register's enable, reset and polarity, 3 for the pending bit's set, clear and reset, an AND-OR and an inverter for each
 of the two held bits (a 2:1 mux whose select comes in both polarities from the crossing, and the register's true
 output as the held value), 5 for the STATUS bit's set, clear, reset and polarity, 2 for ``prdata[3]`` and 4 for
@@ -944,8 +944,8 @@ tile control, so its output also runs through spare buffers.
 Spare cell plan
 ~~~~~~~~~~~~~~~
 
-A change of B1's size uses about 27 cells in two places: the east edge, and the crossings and APB registers in the
-south band. The plan must carry that change, and another of the same size elsewhere, from the groups
+A change of B1's size uses about 30 cells (B1's 26 and four buffers on its long net) in two places: the east edge,
+and the crossings and APB registers in the south band. The plan must carry that change, and another of the same size elsewhere, from the groups
 near each site. A group therefore holds about half of the combinational cells of such a change, so that two
 neighbouring groups carry one change and a region carries a change and a later fix. Each group holds 15 spare cells
 and one tie cell:

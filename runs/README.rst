@@ -376,6 +376,46 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 293.1 x 183.6 um
      - ``signoff_kyllini_sde_compact.txt``, ``releases.rst``
+   * - revision B, first build: 730 spare cells in the release 1.3 layout, whole sign-off (every check passed but the record; three spare pairs on one clock leaf)
+     - 7d1d046
+     - sign-off
+     - +15.0 ps
+     - 0
+     - +3.0 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``spare_metal.rst``
+   * - revision B1 on the first B, whole sign-off (FAIL: 16 bench runs, frozen layers, crossing bit timed as synchronous)
+     - 7d1d046
+     - sign-off
+     - -394.7 ps
+     - -394.7 ps
+     -
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``spare_metal.rst``
+   * - revision B rebuilt: 738 spare cells, one pair a clock leaf, whole sign-off, recorded (SIGNOFF PASS)
+     - c6acf09
+     - sign-off
+     - +25.2 ps
+     - 0
+     - +2.7 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_spare.txt``, ``spare_metal.rst``
+   * - revision B1, 30 spares rewired on the rebuilt B, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` base layers and V7 to M9 against B, no cell added, removed, resized or moved)
+     - 3af2096
+     - sign-off
+     - +25.2 ps
+     - 0
+     - +2.7 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_metal.txt``, ``spare_metal.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit
