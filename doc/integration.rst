@@ -179,6 +179,41 @@ derivative's own share:
 
 .. include:: views_compact/resets.inc
 
+Spare cells and revision B1 (release 1.6)
+-----------------------------------------
+
+Revision B, ``kyllini_sde_spare``, is the release 1.3 layout with 45 groups of spare cells in free sites
+(``runs/spare_metal.rst``). Its function, ports and registers are those of release 1.3, and no cell of release 1.3
+moved or changed. Revision B1, ``kyllini_sde_metal``, is B with a change made in the metal layers alone: spare cells
+of B are rewired to add STATUS bit 3, DEPTH_STALL, and INFO bits 11:8, REVISION = 1 (:doc:`interface`, section
+"Registers"). Software can tell B1 from every earlier layout by REVISION, which reads 0 there. B1 is the revision to
+integrate, and its views are made by ``make metal-views`` into ``build/metal/views`` under release 1.3's file names
+and read back by ``make metal-views-check``, whose LEF comparison requires release 1.3's pins and outline.
+
+What stays the same: the outline, every pin's shape, edge, layer and order, the supply straps on M9, the reserved M7
+bands, the 16 scan chains and their ports, the clock ports and the port budgets, and the register map apart from the
+two new fields. The sign-off configurations hold ports, pins, pin order and outline frozen, B's against release 1.3
+and B1's against B, with every cell of B in its place.
+
+What changes for the chip:
+
+* the register map: STATUS bit 3 and INFO bits 11:8, as above. DEPTH_STALL follows ``dep_tready`` and reaches STATUS
+  within the status bound of :doc:`interface`.
+* the GDS, netlist, SPEF and Liberty views, which are new. The LEF's obstructions differ where spare cells stand and
+  where B1's nets run, and its pins and outline do not.
+* the ``func`` constraints of B1 (``constraints/kyllini_sde_metal.func.sdc``), which add the spare holding the status
+  crossing's bit 19 to the crossing's held data; the hand-off SDC is written from them.
+* the scan chains, which hold 94 spare flip-flops more (17,927 in all). The chain lengths are in the flow's scan
+  report, and a tester pattern must be generated from B1's netlist.
+* power and drop, by less than the estimates' precision (a figure table is in ``runs/spare_metal.rst``).
+
+The worst slack of each port group in ``func``, from B1's flat view and, in parentheses, from its Liberty view, and
+its clock insertion delay, are:
+
+.. include:: views_metal/port_timing.inc
+
+.. include:: views_metal/insertion.inc
+
 Pins
 ----
 

@@ -304,6 +304,31 @@ comparison was seen to fail once, on a copy of the release 1.3 LEF with ``dep_td
 The first readback on this layout failed because the excerpt ``runs/signoff_kyllini_sde_fast.txt`` had no slack lines
 by mode and corner yet. They were added from the run's ``report.json``, as for release 1.3.
 
+Release 1.6
+-----------
+
+``make metal-views metal-views-doc metal-views-check metal-views-spef`` (8 threads) on revision B1's layout of commit
+3af2096, against its recorded run (``--record-name kyllini_sde_metal``). The views are made from B1's func
+constraints (``constraints/kyllini_sde_metal.func.sdc``) and release 1.3's shift constraints, which time
+``scan_en``, and the readback requires release 1.3's outline and signal pins in the LEF
+(``--same-pins build/eco2/views/kyllini_sde.lef``). The readback ended::
+
+    PASS LEF outline and signal pins equal build/eco2/views/kyllini_sde.lef's: 215 pins against 215, 0 differ []
+    PASS worst setup as in the recorded sign-off run, ss.func: views 25.211 ps, runs/signoff_kyllini_sde_metal.txt 25.211 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 3.597 ps, runs/signoff_kyllini_sde_metal.txt 2.658 ps
+    PASS worst setup as in the recorded sign-off run, ss.shift: views 598.902 ps, runs/signoff_kyllini_sde_metal.txt 598.900 ps
+    PASS scan_en meets its budget in the netlist, ff.shift: setup 3439.888 ps, hold 8.542 ps at spare_g16_dff_0/SE
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 3439.426 ps, hold 8.584 ps at block/scan_en
+    PASS views readback: 59 items passed, 16 noted
+    PASS views doc: tables match 8 files in doc/views_metal, die 334.8 x 209.52 um, 215 signal pins
+
+Two readbacks failed first. One read views made before B1 was rebuilt on the final B: the views rule takes the final
+database as given, so the netlist and SPEF of the first B1 stayed, and the readback found setup at SS 15.044 ps
+against the recorded 25.211 ps. The stale views were removed and made again. The other failed only its last step,
+the comparison with ``doc/views_metal``, which ``make metal-views-doc`` then wrote. The hold at FF reads 0.9 ps above
+sign-off, within the readback's tolerance. ``make metal-views-spef`` found the hand-off SPEF equal to the recorded
+run's extraction.
+
 Release 1.5
 -----------
 
