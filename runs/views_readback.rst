@@ -322,9 +322,11 @@ constraints (``constraints/kyllini_sde_metal.func.sdc``) and release 1.3's shift
     PASS views readback: 59 items passed, 16 noted
     PASS views doc: tables match 8 files in doc/views_metal, die 334.8 x 209.52 um, 215 signal pins
 
-Two readbacks failed first. One read views made before B1 was rebuilt on the final B: the views rule takes the final
+Three readbacks failed first. The first found no per-corner slack lines in the sign-off excerpt, which were then
+added from the run's report.json as for the earlier releases. The second read views made before B1 was rebuilt on
+the final B: the views rule takes the final
 database as given, so the netlist and SPEF of the first B1 stayed, and the readback found setup at SS 15.044 ps
-against the recorded 25.211 ps. The stale views were removed and made again. The other failed only its last step,
+against the recorded 25.211 ps. The stale views were removed and made again. The third failed only its last step,
 the comparison with ``doc/views_metal``, which ``make metal-views-doc`` then wrote. The hold at FF reads 0.9 ps above
 sign-off, within the readback's tolerance. ``make metal-views-spef`` found the hand-off SPEF equal to the recorded
 run's extraction.
