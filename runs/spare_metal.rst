@@ -102,6 +102,21 @@ and fast corners, ``metal_eco_paths.txt``):
      - +644.1 ps (the crossing bound of 840 ps)
      - +21.0 ps (STATUS bit 3 clear)
 
+Bench
+-----
+
+The B1 bench predicts STATUS bit 3 from ``dep_tvalid`` and ``dep_tready`` at each ``clk`` edge, so every existing run
+keeps its STATUS checks and now checks bit 3 too, and expects INFO to read ``CANDIDATES | 0x100``. The new run
+``+test=depth_stall`` drives single, short and held stalls, clears, writes that must not clear, and a sweep that
+makes sets and clears meet (3 meetings of 32 single stalls and 9 of 40 clears of a held stall in the sign-off run).
+``merge`` checks that a run without backpressure never sets the bit, ``core_reset`` and ``apb_reset`` check it across
+each reset with first-cycle accesses, and ``registers`` reads REVISION. The command's limit of twelve runs is why the
+checks are folded into existing runs. All twelve pass on the RTL and on both netlists. The mutant draw put no mutant
+on the new logic (30 of 30 and 19 of 20 control caught, survivor 90 as before), so the new checks were also run
+against hand-made faults in scratch copies: bit 3 never set, stuck at 1, clear beating set, REVISION 0, ``dep_tvalid``
+ignored and bit 3 not reset by ``presetn`` each fail at least one run. The worst status latency seen was about 121
+core cycles, inside the bound of :doc:`../doc/interface`.
+
 Figures
 -------
 
