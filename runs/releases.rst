@@ -4,7 +4,8 @@ Releases
 Kyllini-SDE is delivered as one flat hard macro on ASAP7, ``kyllini_sde``. Release 1.0 is the layout of the RTL.
 Releases 1.1 and 1.3 are ECOs on the routed layout of the release before, and release 1.2 changed only the hand-off
 views. Release 1.4 adds a speed grade, ``kyllini_sde_fast``, in the outline and pins of release 1.3, and release 1.5 a
-compact derivative, ``kyllini_sde_compact``, in a smaller outline with release 1.3's pin order. A release run is
+compact derivative, ``kyllini_sde_compact``, in a smaller outline with release 1.3's pin order. Release 1.6 adds spare cells to the release 1.3 layout (revision B, ``kyllini_sde_spare``) and
+a metal-only functional change on them (revision B1, ``kyllini_sde_metal``). A release run is
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone beside the lock, with an empty build folder and HOME.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
@@ -16,6 +17,12 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Change
      - Release run
      - Outcome
+   * - 1.6
+     - RELCOMMIT
+     - revision B with 738 spare cells in the release 1.3 layout, and revision B1, STATUS bit 3 and INFO REVISION by
+       rewiring 30 of them
+     - clean clone of 3af2096, 155 minutes, signoff-1.6 beside 1.4 and 1.5
+     - SIGNOFF PASS for releases 1.0 to 1.5 and revision B; revision B1 FAIL on ``record`` only (stale committed figures); seven layouts byte-identical
    * - 1.5
      - 7710e15
      - compact derivative ``kyllini_sde_compact`` at 841.7 ps in a 56,381 um2 die
@@ -46,6 +53,42 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - layout of the RTL
      - clean clone of ef73bbd, 26 minutes
      - SIGNOFF PASS, layout byte-identical
+
+Release 1.6
+-----------
+
+Release 1.6 is commit RELCOMMIT. It adds spare cells and a metal-only functional change
+(:doc:`spare_metal`), specified in :doc:`../doc/plan` ("Spare cells and metal-only ECOs") and :doc:`../doc/interface`
+and reviewed before the signed-off base layout was built (:doc:`../doc/design_review`, M1 to M9).
+
+Revision B, ``kyllini_sde_spare``, starts from the routed release 1.3 database, whose DEF must match
+``release_1.3_final_def.sha256``. It places 45 groups on a 36 um pitch in every region, 738 cells in all (693 spares
+and 45 tie cells, 1.2% of the layout), in free sites with every release 1.3 cell locked, and routes only the new and
+split nets. Its function and sources are release 1.1's. The whole run ``signoff run signoff/kyllini_sde_spare.toml -j 8
+--record`` on the layout of commit c6acf09 ended SIGNOFF PASS with ``frozen`` keeping ports, pins, pin order, outline
+and placement against release 1.3 (738 cells added, none moved, resized or removed). Setup at SS is +25.2 ps and hold
+at FF +2.7 ps (``signoff_kyllini_sde_spare.txt``). Every own check passed, the spare report among them, which also
+failed as it must on a copy with one spare input floating.
+
+Revision B1, ``kyllini_sde_metal``, adds STATUS bit 3 (DEPTH_STALL) and INFO bits 11:8 (REVISION = 1) to B. The RTL
+and bench changes are ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch`` on the release 1.1 sources, and the layout
+change is ``eco/metal_change.tsv``, mapped onto 26 spares and 4 spare buffers by ``flow/scripts/metal_eco.tcl`` and
+routed on M2 to M7. The whole recorded run on the layout of commit 3af2096 ended SIGNOFF PASS with ``frozen``
+(base layers and V7 to M9 against B: no cell added, removed, resized or moved, 65 nets rerouted), ``equiv`` against
+the resynthesized patched RTL, and ``rtl``, ``bench``, ``gatesim``, ``coverage`` and ``mutants`` on the patched
+sources (``signoff_kyllini_sde_metal.txt``). Every own check passed, and its views read back with no failure and
+release 1.3's pins (:doc:`views_readback`, Release 1.6).
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 3af2096 beside the lock with an
+empty build folder and HOME, ran releases 1.0 to 1.5. To fit the session, ``make signoff-1.6
+SIGNOFF_ARGS=--release`` ran from the same clone and build beside releases 1.4 and 1.5, and the main run was stopped
+where it would have started its own ``signoff-1.6``; the two took 2 hours 35 minutes together. All seven final DEFs
+are byte-identical to their recorded hashes (``release_1.*_final_def.sha256``, ``revision_b_final_def.sha256``,
+``revision_b1_final_def.sha256``). Releases 1.0, 1.1, 1.3, 1.4 and 1.5 and revision B ended SIGNOFF PASS, with every
+own check passing. Revision B1 ended SIGNOFF FAIL on ``record`` alone (29 checks passed): the clone's
+``runs/signoff.csv`` still held the figures that the first, failed B1 run had written (setup -0.39469 ns, 124 excepted
+endpoints), because B1's recorded run was committed after 3af2096. Its figures equal those of the recorded run now
+committed. The B1 release run must be repeated from a commit that holds that record, so release 1.6 is not closed.
 
 Release 1.5
 -----------
