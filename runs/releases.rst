@@ -18,7 +18,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.6
-     - RELCOMMIT
+     - ce1d619
      - revision B with 738 spare cells in the release 1.3 layout, and revision B1, STATUS bit 3 and INFO REVISION by
        rewiring 30 of them
      - clean clone of 3af2096, 155 minutes, signoff-1.6 beside 1.4 and 1.5
@@ -57,7 +57,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.6
 -----------
 
-Release 1.6 is commit RELCOMMIT. It adds spare cells and a metal-only functional change
+Release 1.6 is commit ce1d619. It adds spare cells and a metal-only functional change
 (:doc:`spare_metal`), specified in :doc:`../doc/plan` ("Spare cells and metal-only ECOs") and :doc:`../doc/interface`
 and reviewed before the signed-off base layout was built (:doc:`../doc/design_review`, M1 to M9).
 

@@ -15,7 +15,7 @@ metal-only change of the layout with spare cells (revision B, `kyllini_sde_spare
 Every release below is signed off and stays buildable. A release run is `make signoff SIGNOFF_ARGS=--release` on a
 clean clone. [Releases](runs/releases.rst) holds the history and [Runs](runs/README.rst) every layout run.
 
-**Release 1.6** (commit 7c75fc0) adds spare cells and a metal-only ECO ([Spare cells and B1](runs/spare_metal.rst)).
+**Release 1.6** (commit ce1d619) adds spare cells and a metal-only ECO ([Spare cells and B1](runs/spare_metal.rst)).
 Revision B puts 738 cells (693 spares in 45 groups and their tie cells, 1.2% of the layout) into free sites of the
 routed release 1.3 layout, with no cell of release 1.3 moved, resized or removed and its function unchanged. Its whole
 recorded sign-off run ended SIGNOFF PASS (`runs/signoff_kyllini_sde_spare.txt`, setup at SS +25.2 ps, hold at FF
@@ -24,7 +24,7 @@ bit 3 (DEPTH_STALL) and INFO bits 11:8 (REVISION = 1) by rewiring 30 of those sp
 B, fill included, in its place. Its whole recorded run ended SIGNOFF PASS with `frozen` (base layers, M1 and the
 power layers kept), `equiv` against the resynthesized patched RTL, `bench`, `gatesim` and `mutants`
 (`runs/signoff_kyllini_sde_metal.txt`). Every own check passed on both layouts, and B1's views read back with no
-failure and release 1.3's pins. Its release run on a clean clone, which rebuilds all seven layouts, was under way when this README was written and is not yet recorded.
+failure and release 1.3's pins. Its release run on a clean clone of 3af2096 rebuilt all seven layouts byte for byte and ended SIGNOFF PASS for releases 1.0 to 1.5 and revision B, with every own check passing; revision B1 failed only `record`, against figures of its first, failed run that the clone still held, so that run is to be repeated and release 1.6 is not closed.
 
 - **1.5** (7710e15): compact derivative in a 56,381 um2 die with release 1.3's pin order.
 - **1.4** (0934752): speed grade at 757.5 ps in release 1.3's outline and pins.
@@ -60,6 +60,7 @@ Figures that rest on the SRAM macros' typical-only views (macro timing, power, I
 
 ## Open items
 
+- Revision B1's release run must be repeated from a commit that holds its recorded figures ([Releases](runs/releases.rst)).
 - Revisions B and B1 keep release 1.3's hold margin at FF (2.7 ps, `scan_in[10]` to the first flop of its chain).
   Their spare flip-flops load ten-odd clock leaves, so setup at SS is +25.2 ps against release 1.3's +31.6 ps, and
   `scan_en` hold at FF is 8.5 ps at a spare's SE pin against 12.7 ps.
