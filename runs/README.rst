@@ -416,6 +416,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_metal.txt``, ``spare_metal.rst``
+   * - release 1.6 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, seven layouts (SIGNOFF PASS seven times, record compared, layouts byte-identical)
+     - ab32229
+     - sign-off
+     - +25.2 ps
+     - 0
+     - +2.7 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``release_1.6_run.txt``, ``releases.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -18,11 +18,11 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.6
-     - ce1d619
+     - (this record)
      - revision B with 738 spare cells in the release 1.3 layout, and revision B1, STATUS bit 3 and INFO REVISION by
        rewiring 30 of them
-     - clean clone of 3af2096, 155 minutes, signoff-1.6 beside 1.4 and 1.5
-     - SIGNOFF PASS for releases 1.0 to 1.5 and revision B; revision B1 FAIL on ``record`` only (stale committed figures); seven layouts byte-identical
+     - clean clone of ab32229, 231 minutes (a first run on 3af2096 failed B1's ``record``)
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.4, 1.5 and revisions B and B1, seven layouts byte-identical
    * - 1.5
      - 7710e15
      - compact derivative ``kyllini_sde_compact`` at 841.7 ps in a 56,381 um2 die
@@ -57,7 +57,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.6
 -----------
 
-Release 1.6 is commit ce1d619. It adds spare cells and a metal-only functional change
+Release 1.6 is the commit that records its release run below, which holds every one of its files and the record of its release run. It adds spare cells and a metal-only functional change
 (:doc:`spare_metal`), specified in :doc:`../doc/plan` ("Spare cells and metal-only ECOs") and :doc:`../doc/interface`
 and reviewed before the signed-off base layout was built (:doc:`../doc/design_review`, M1 to M9).
 
@@ -79,16 +79,20 @@ the resynthesized patched RTL, and ``rtl``, ``bench``, ``gatesim``, ``coverage``
 sources (``signoff_kyllini_sde_metal.txt``). Every own check passed, and its views read back with no failure and
 release 1.3's pins (:doc:`views_readback`, Release 1.6).
 
-The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 3af2096 beside the lock with an
-empty build folder and HOME, ran releases 1.0 to 1.5. To fit the session, ``make signoff-1.6
-SIGNOFF_ARGS=--release`` ran from the same clone and build beside releases 1.4 and 1.5, and the main run was stopped
-where it would have started its own ``signoff-1.6``; the two took 2 hours 35 minutes together. All seven final DEFs
-are byte-identical to their recorded hashes (``release_1.*_final_def.sha256``, ``revision_b_final_def.sha256``,
-``revision_b1_final_def.sha256``). Releases 1.0, 1.1, 1.3, 1.4 and 1.5 and revision B ended SIGNOFF PASS, with every
-own check passing. Revision B1 ended SIGNOFF FAIL on ``record`` alone (29 checks passed): the clone's
-``runs/signoff.csv`` still held the figures that the first, failed B1 run had written (setup -0.39469 ns, 124 excepted
-endpoints), because B1's recorded run was committed after 3af2096. Its figures equal those of the recorded run now
-committed. The B1 release run must be repeated from a commit that holds that record, so release 1.6 is not closed.
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit ab32229 beside the lock with an
+empty build folder and HOME, built and signed off all seven layouts in one run of 3 hours 51 minutes
+(``release_1.6_run.txt``). All seven final DEFs are byte-identical to their recorded hashes
+(``release_1.*_final_def.sha256``, ``revision_b_final_def.sha256``, ``revision_b1_final_def.sha256``). Releases 1.0,
+1.1, 1.3, 1.4 and 1.5 and revisions B and B1 ended SIGNOFF PASS, each with ``record`` passing 17 of 17 items, and
+every own check passed on all seven, the spare report on B and B1 and its expected failure on the copy with a
+floating spare input among them. The run changed no committed file; it wrote B's layout picture, which was then
+committed (``kyllini_sde_spare_layout.png``).
+
+A first release run, on a clean clone of commit 3af2096, ran releases 1.0 to 1.5 with ``make signoff`` and, to fit
+that session, ``make signoff-1.6`` from the same clone beside releases 1.4 and 1.5 (2 hours 35 minutes together). It
+rebuilt the same seven DEFs and passed everything but B1's ``record``: that clone's ``runs/signoff.csv`` still held
+the figures of the first, failed B1 run (setup -0.39469 ns, 124 excepted endpoints), because B1's recorded run was
+committed after 3af2096. That is why the run was repeated from ab32229.
 
 Release 1.5
 -----------
