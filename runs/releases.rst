@@ -18,7 +18,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.6
-     - (this record)
+     - bb35e25
      - revision B with 738 spare cells in the release 1.3 layout, and revision B1, STATUS bit 3 and INFO REVISION by
        rewiring 30 of them
      - clean clone of ab32229, 231 minutes (a first run on 3af2096 failed B1's ``record``)
@@ -57,7 +57,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.6
 -----------
 
-Release 1.6 is the commit that records its release run below, which holds every one of its files and the record of its release run. It adds spare cells and a metal-only functional change
+Release 1.6 is commit bb35e25, which holds every one of its files and the record of its release run. It adds spare cells and a metal-only functional change
 (:doc:`spare_metal`), specified in :doc:`../doc/plan` ("Spare cells and metal-only ECOs") and :doc:`../doc/interface`
 and reviewed before the signed-off base layout was built (:doc:`../doc/design_review`, M1 to M9).
 

@@ -1,12 +1,12 @@
 # Kyllini-SDE
 
-Kyllini-SDE is the bilateral-grid stereo depth engine of a 16-camera capture processor. It takes rectified left and
-right luma two pixels a cycle, builds a cost volume of 16 disparity candidates on a bilateral grid, blurs it, decides a
-12.4 sub-pixel disparity for each grid vertex and slices the result back to pixels against a guide luma stream. It is
-one flat hard macro on ASAP7, `kyllini_sde`, with about 59,000 placed standard cells and ten SRAM macros, for a core
-clock of 1.188 GHz (841.7 ps). The die holds four instances. A speed grade (`kyllini_sde_fast`, 1.320 GHz) and a
-compact derivative (`kyllini_sde_compact`, 20% smaller) share its pins, and revision B1 (`kyllini_sde_metal`) is a
-metal-only change of the layout with spare cells (revision B, `kyllini_sde_spare`).
+Kyllini-SDE is the bilateral-grid stereo depth engine of a 16-camera capture processor. From rectified left and right
+luma, two pixels a cycle, it builds a bilateral-grid cost volume of 16 disparities, blurs it, decides a 12.4 disparity
+per vertex and slices it back to pixels against a guide luma stream. It is one flat hard macro on ASAP7,
+`kyllini_sde`, with about 59,000 placed standard cells and ten SRAM macros, for a core clock of 1.188 GHz (841.7 ps).
+The die holds four instances. A speed grade (`kyllini_sde_fast`, 1.320 GHz) and a compact derivative
+(`kyllini_sde_compact`, 20% smaller) share its pins, and revision B1 (`kyllini_sde_metal`) is a metal-only change of
+the layout with spare cells (revision B, `kyllini_sde_spare`).
 
 <img src="runs/kyllini_sde_metal_layout.png" width="480" alt="Routed layout of revision B1: pixel logic in the west, two bank columns around the engine column, result tables and slice in the east">
 
@@ -15,16 +15,16 @@ metal-only change of the layout with spare cells (revision B, `kyllini_sde_spare
 Every release below is signed off and stays buildable. A release run is `make signoff SIGNOFF_ARGS=--release` on a
 clean clone. [Releases](runs/releases.rst) holds the history and [Runs](runs/README.rst) every layout run.
 
-**Release 1.6** (commit ce1d619) adds spare cells and a metal-only ECO ([Spare cells and B1](runs/spare_metal.rst)).
+**Release 1.6** (commit bb35e25) adds spare cells and a metal-only ECO ([Spare cells and B1](runs/spare_metal.rst)).
 Revision B puts 738 cells (693 spares in 45 groups and their tie cells, 1.2% of the layout) into free sites of the
-routed release 1.3 layout, with no cell of release 1.3 moved, resized or removed and its function unchanged. Its whole
-recorded sign-off run ended SIGNOFF PASS (`runs/signoff_kyllini_sde_spare.txt`, setup at SS +25.2 ps, hold at FF
-+2.7 ps), and the spare report puts every standard cell within 34 um of a spare of each kind. Revision B1 adds STATUS
-bit 3 (DEPTH_STALL) and INFO bits 11:8 (REVISION = 1) by rewiring 30 of those spares on M2 to M7, with every cell of
-B, fill included, in its place. Its whole recorded run ended SIGNOFF PASS with `frozen` (base layers, M1 and the
-power layers kept), `equiv` against the resynthesized patched RTL, `bench`, `gatesim` and `mutants`
-(`runs/signoff_kyllini_sde_metal.txt`). Every own check passed on both layouts, and B1's views read back with no
-failure and release 1.3's pins. Its release run on a clean clone of 3af2096 rebuilt all seven layouts byte for byte and ended SIGNOFF PASS for releases 1.0 to 1.5 and revision B, with every own check passing; revision B1 failed only `record`, against figures of its first, failed run that the clone still held, so that run is to be repeated and release 1.6 is not closed.
+routed release 1.3 layout, with no cell of release 1.3 moved, resized or removed and its function unchanged; every
+standard cell lies within 34 um of a spare of each kind. Revision B1 adds STATUS bit 3 (DEPTH_STALL) and INFO bits
+11:8 (REVISION = 1) by rewiring 30 of those spares on M2 to M7, with every cell of B in its place. Each has a whole
+recorded sign-off run that ended SIGNOFF PASS (`runs/signoff_kyllini_sde_spare.txt`,
+`runs/signoff_kyllini_sde_metal.txt`); B1's passed `frozen` with base layers kept, `equiv` against the resynthesized
+patched RTL, `bench`, `gatesim` and `mutants`. Every own check passed on both, and B1's views read back with no failure
+and release 1.3's pins. The release run on a clean clone of ab32229 rebuilt all seven layouts byte for byte, and all
+seven ended SIGNOFF PASS with every own check passing (`runs/release_1.6_run.txt`).
 
 - **1.5** (7710e15): compact derivative in a 56,381 um2 die with release 1.3's pin order.
 - **1.4** (0934752): speed grade at 757.5 ps in release 1.3's outline and pins.
@@ -36,7 +36,7 @@ failure and release 1.3's pins. Its release run on a clean clone of 3af2096 rebu
 ## Targets and results
 
 Figures come from each layout's recorded sign-off run (`runs/signoff_*.txt`) and own checks: release 1.3 on the layout
-of commit 28c9d33, the speed grade on e480ce9, the compact derivative on 97afc1a, and revision B1 on 3af2096.
+of commit 28c9d33, the speed grade on e480ce9, the compact derivative on 97afc1a, revision B on c6acf09 and revision B1 on 3af2096.
 Figures that rest on the SRAM macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
 | Target | Required | Release 1.3 | Speed grade (1.4) | Compact (1.5) | Revision B1 (1.6) |
@@ -60,25 +60,21 @@ Figures that rest on the SRAM macros' typical-only views (macro timing, power, I
 
 ## Open items
 
-- Revision B1's release run must be repeated from a commit that holds its recorded figures ([Releases](runs/releases.rst)).
-- Revisions B and B1 keep release 1.3's hold margin at FF (2.7 ps, `scan_in[10]` to the first flop of its chain).
-  Their spare flip-flops load ten-odd clock leaves, so setup at SS is +25.2 ps against release 1.3's +31.6 ps, and
-  `scan_en` hold at FF is 8.5 ps at a spare's SE pin against 12.7 ps.
-- The `[frozen]` table of B1 holds V7, M8, V8 and M9 unchanged with every cell in place. The command's `layers` key
-  names layers that must not change, so it cannot list the routing layers that the ECO may change, and M1 cannot be
-  held since each new V1 via lands on a cell's M1 pin (312 vias, no M1 wire).
-- The first APB access after `presetn` rises takes about two wait states in simulation, where the [interface](doc/interface.rst) says
-  none; the benches allow up to eight. The set-over-clear rule of DEPTH_STALL is caught by one run, whose random
-  meetings of a set and a clear are counted (3 and 9 in the sign-off run).
-- The compact derivative's hold at FF has 7.3 ps, and its east pin channel holds cells at 61% of its free rows; a
-  larger netlist would need a new outline ([Design review](doc/design_review.rst), C1, C2 and C4). The speed grade
-  meets setup at SS by 1.9 ps.
-- One control mutant (`slice.head_record` stuck at 1) survives, and `make eco-proofs` proves it equivalent. The
-  testbench bounds a first guide beat that waits for a result table with a 512-cycle margin of its own.
-- The fakeram macros have typical-only timing views and no GDS, and DRC and LVS take them as black boxes. Sign-off DRC
+- Revisions B and B1 keep release 1.3's hold margin at FF (2.7 ps, `scan_in[10]`). Spare flip-flops on ten-odd clock
+  leaves cost setup at SS (+25.2 against +31.6 ps) and `scan_en` hold at FF (8.5 against 12.7 ps, at a spare's SE pin).
+- B1's `[frozen]` table holds V7, M8, V8 and M9 with every cell in place: the command's `layers` key names layers that
+  must not change, and M1 cannot be held, since each new V1 via lands on a cell's M1 pin (312 vias, no M1 wire).
+- The first APB access after `presetn` takes about two wait states in simulation, where the
+  [interface](doc/interface.rst) says none; the benches allow eight. DEPTH_STALL's set-over-clear rule is caught by
+  one run, on counted random meetings of a set and a clear (3 and 9 in the sign-off run).
+- The compact derivative holds 7.3 ps at FF and fills its east pin channel to 61% of its free rows
+  ([Design review](doc/design_review.rst), C1, C2 and C4); the speed grade meets setup at SS by 1.9 ps.
+- One control mutant (`slice.head_record` stuck at 1) survives, and `make eco-proofs` proves it equivalent. The bench
+  bounds a first guide beat that waits for a result table with a 512-cycle margin of its own.
+- The fakeram macros have typical-only views and no GDS, and DRC and LVS take them as black boxes. Sign-off DRC
   samples 143 of 714 windows.
-- The views readbacks of releases 1.0 and 1.1 still fail on `scan_en` hold at FF, and at TT the hand-off views read
-  `func` setup 1.1 ps and hold 0.9 ps below sign-off. The reset pins' bound is a chip constraint.
+- The views of releases 1.0 and 1.1 fail on `scan_en` hold at FF. At TT the hand-off views read `func` setup 1.1 ps
+  and hold 0.9 ps below sign-off. The reset pins' bound is a chip constraint.
 
 ## Building and testing
 
@@ -89,11 +85,10 @@ property checks of `make proofs` need SymbiYosys, Yosys and Yices. `build/` is s
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the CI test: installs pytest and runs `make ci` |
-| `make ci` | model and check tests, the bench checks of releases 1.0, 1.1 and revision B1, and for the release, the speed grade and the compact derivative synthesis, equivalence, placement, the placement gate, early sign-off and the floorplan check |
+| `make ci` | model and check tests, the benches of releases 1.0, 1.1 and revision B1, and synthesis, equivalence, placement, the placement gate, early sign-off and the floorplan check of release 1.0, the speed grade and the compact derivative |
 | `make signoff` | every release to GDS, each signed off and checked, failing unless all pass (`SIGNOFF_ARGS=--release` for a release run) |
 | `make signoff-1.6` | revisions B and B1 from the release 1.3 layout, signed off, with their own checks |
-| `make spare-*`, `make metal-*` | revision B (`spare-final`, `spare-checks`, `spare-report`, `spare-report-fault`) and B1 (`metal-final`, `metal-checks`, `metal-paths`, `metal-views`, `metal-views-check`) |
-| `make eco-*`, `eco2-*`, `fast-*`, `compact-*` | releases 1.1, 1.3, 1.4 and 1.5 |
+| `make eco-*`, `eco2-*`, `fast-*`, `compact-*`, `spare-*`, `metal-*` | stages and checks of releases 1.1, 1.3, 1.4, 1.5 and revisions B and B1, such as `spare-report` and `metal-views-check` |
 | `make views`, `make views-check` | hand-off views and their readback |
 | `make checks` | scan shift, four-state reset, Vt shares, leakage, utilization, port skew and M7 bands |
 
