@@ -18,9 +18,10 @@ include tools/fast.mk
 include tools/compact.mk
 include tools/spare.mk
 include tools/metal.mk
+include tools/lp.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench metal-ci eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 spare-checks spare-report spare-report-fault \
+	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 spare-checks spare-report spare-report-fault \
 	spare-scan-en metal-checks metal-spare-report metal-scan-en metal-views metal-views-check metal-views-doc metal-views-spef \
 	eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
@@ -89,7 +90,8 @@ metal-ci: vectors metal-sources
 	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out build/signoff_metal_ci
 
 ci: model-test bench eco-bench metal-ci synth equivalence pnr-place pnr-gate early placed-check fast-equivalence \
-	fast-gate fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check
+	fast-gate fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check \
+	lp-bench lp-equivalence lp-gate lp-early lp-placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
@@ -102,6 +104,7 @@ FAST_SIGNOFF_REPORT = build/signoff/kyllini_sde_fast/report.json
 COMPACT_SIGNOFF_REPORT = build/signoff/kyllini_sde_compact/report.json
 SPARE_SIGNOFF_REPORT = build/signoff/kyllini_sde_spare/report.json
 METAL_SIGNOFF_REPORT = build/signoff/kyllini_sde_metal/report.json
+LP_SIGNOFF_REPORT = build/signoff/kyllini_sde_lp/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
@@ -109,10 +112,11 @@ verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))[
 signoff: vectors
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
 	$(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-1.5 || status=1; $(MAKE) signoff-1.6 || status=1; \
+	$(MAKE) signoff-1.7 || status=1; \
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
 	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT)),"\
 	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT)), revision B $(call verdict,$(SPARE_SIGNOFF_REPORT)),"\
-	  "revision B1 $(call verdict,$(METAL_SIGNOFF_REPORT))"; \
+	  "revision B1 $(call verdict,$(METAL_SIGNOFF_REPORT)), release 1.7 $(call verdict,$(LP_SIGNOFF_REPORT))"; \
 	exit $$status
 
 signoff-1.0: vectors
@@ -198,6 +202,19 @@ signoff-1.6: vectors
 	$(MAKE) -k metal-checks metal-spare-report metal-scan-en; checks=$$?; \
 	verdict=$(call verdict,$(METAL_SIGNOFF_REPORT)); \
 	echo "make signoff-1.6: revision B1 verdict $${verdict:-missing in $(METAL_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+# release 1.7: the low-power revision from its own synthesis and layout, signed off with its own configuration and
+# followed by the own checks, the spare report among them
+signoff-1.7: vectors
+	$(MAKE) eco-sources eco2-final
+	$(MAKE) lp-synth lp-equivalence
+	$(MAKE) lp-final lp-timing lp-layout-image
+	rm -f $(LP_SIGNOFF_REPORT)
+	signoff run $(LP_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
+	$(MAKE) -k lp-checks lp-spare-report lp-spare-report-fault lp-scan-en; checks=$$?; \
+	verdict=$(call verdict,$(LP_SIGNOFF_REPORT)); \
+	echo "make signoff-1.7: verdict $${verdict:-missing in $(LP_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # hand-off views of revision B1, with scan_en timed in shift as in release 1.3, and its pins held to release 1.3's

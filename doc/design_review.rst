@@ -444,3 +444,42 @@ budget of ``dep_tready``.
      - The plan counts every cell (738, 1.2%) and gives one rule: the nearest scan flip-flop of the clock, with a
        gated leaf counted 30 um farther.
      - ``make spare-report`` (cells by kind, region and clock)
+   * - P1
+     - The low-power layout used the release flow constraints, whose hold false path from ``scan_en`` leaves the
+       test enables of 39 new clock gates and the scan enables of 3,044 newly gated flip-flops without hold repair,
+       while sign-off times ``scan_en`` in ``shift``. The first sign-off run of the revision missed hold at FF by
+       40.8 ps on 961 ``scan_en`` endpoints.
+     - high
+     - The revision is laid out with the flow constraints that time ``scan_en`` (those of the compact derivative,
+       the release's with ``scan_en`` timed).
+     - Sign-off ``slack`` of ``kyllini_sde_lp``, ``shift`` hold at FF and TT; ``make lp-scan-en``
+   * - P2
+     - A macro clock gate adds its delay to the macro's clock, which comes off the lead that meets macro input hold,
+       and the plan gave neither the hookup of the gate nor the cost. In the first layout the gate stayed by the port
+       logic as ICGx1 and drove the macro pin over a long wire: the macros trailed their input registers by up to
+       50 ps and hold at their inputs missed by 130 ps after the clock tree. "SRAM timing" also had the lead paying
+       from the wrong path.
+     - medium
+     - The clock tree stage moves each macro's gate to the macro pin, sizes it ICGx4 and hangs its clock pin on the
+       tree by the release's macro hookup. The SRAM timing text is corrected.
+     - The clock tree stage's leads (``build/lp/pnr/logs/4_1_cts.log``), sign-off hold at the macro inputs, hold
+       buffers at the macros in the run record
+   * - P3
+     - The plan counted 114 increment flops per bin while ``increment`` has 112, and a beat whose costs are all 0 must
+       still open the run gate through its count, or ``run_counts`` misses the hits.
+     - medium
+     - The plan names both groups, 112 cost bits and the 2-bit count, and the gate enables OR all 114.
+     - Sign-off ``rtl`` against the release 1.1 sources (``make lp-rtl-against-1.1``), register by register
+   * - P4
+     - 3,044 flip-flops behind new gates take a later clock, which moves the mean clock arrival that the port budgets
+       count from, and the plan budgeted none of it.
+     - medium
+     - The plan notes the shift, and the port skew check and sign-off's port budgets judge it on the layout.
+     - ``make lp-checks`` (port clock skew), sign-off ``slack`` port items
+   * - P5
+     - The limit is met only through the macro gates, whose 20.4 mW rests on the typical-only fakeram view. Without
+       them the estimate is 81 mW, and the merge pipeline, the next standard-cell means, reaches only 78 mW.
+     - medium
+     - The plan and the README mark the revision's power as an estimate and give the break-even saving of the macro
+       gates, 8.9 mW.
+     - The run record's power table, with the macros' Liberty power apart

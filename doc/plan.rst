@@ -300,11 +300,12 @@ rises.
 SRAM timing
 ~~~~~~~~~~~
 
-A read is 218 ps of access, 240 ps with the 10% derate of the typical-only view, plus wire. Read data is registered
-in the pin channel next to its macro and the crossbar to the engines takes the next stage. Write data and addresses
-leave registers in that channel too. The macro inputs need 50 ps of hold (55 ps derated) at every corner. The macro
-clock pins are clocked earlier than their input registers, which the read path's slack of about 500 ps pays for, so
-that hold is met mostly by skew. The hold buffers that remain are counted in the cell count and the Vt shares.
+A read is 218 ps of access, 240 ps with the 10% derate of the typical-only view, plus wire. Read data is registered in
+the pin channel next to its macro and the crossbar to the engines takes the next stage. Write data and addresses leave
+registers in that channel too. The macro inputs need 50 ps of hold (55 ps derated) at every corner. The macro clock
+pins are clocked earlier than their input registers, so that hold is met mostly by skew. The lead comes out of the
+setup of the paths into the macro, from registers in the same channel, and gives the read path as much again. The hold
+buffers that remain are counted in the cell count and the Vt shares.
 
 Clocks, resets and modes
 ------------------------
@@ -1059,3 +1060,136 @@ newly connected pin lands on the cell's M1 pin. The reserved M7 bands stay obstr
 are not touched. Timing is repaired with spares alone: a new
 path that misses is mapped again onto nearer spares, or a spare buffer is put on its long net. Equivalence with the
 resynthesized patched RTL proves the rewired netlist, and the frozen check proves that no base layer changed.
+
+Power recovery
+--------------
+
+Release 1.3 draws 85.0 mW at the workload (``+test=workload +seed=1``, TT, macros included), of which only leakage was
+recovered. The low-power revision ``kyllini_sde_lp`` recovers dynamic power with the function, clock, outline, pins
+and power grid of release 1.3, so that it takes release 1.3's slot. Its power limit is 72.2 mW, 15% below release 1.3.
+
+Breakdown
+~~~~~~~~~
+
+The breakdown of release 1.3 comes from the sign-off power analysis of its release run (``runs/power_release_1.3.txt``,
+written by ``scripts/power_breakdown.py``). The macro figures rest on the typical-only fakeram views and are
+estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - mW
+     - Share
+     - Note
+   * - macros, Liberty
+     - 33.7
+     - 40%
+     - 32.0 mW of it is internal power at the clock pin, 1.345 pJ for each edge whether or not ``ce_in`` is high
+   * - macros, fixed ``macro_mw``
+     - 18.0
+     - 21%
+     - 2.0 mW for each 256x256 bank and 1.0 mW for each 256x128 table, set by the limits
+   * - flip-flops
+     - 16.7
+     - 20%
+     - 11.7 mW at the clock pins (estimated from the cells' clock-pin energy), 5.0 mW data
+   * - logic
+     - 9.9
+     - 12%
+     - 
+   * - clock tree
+     - 6.6
+     - 8%
+     - 918 buffers and inverters, 0.14 mW more in the 39 clock gates
+
+The ten largest consumers are the ten macros (3.33 to 3.42 mW each). The banks are accessed in 43% of the cycles of
+the workload and the result tables in 10%, from the activity of their ports' ``chip_enable`` registers, yet every
+macro takes an edge in every cycle. Of the flip-flops, 67% sit behind one of the 39 clock gates of release 1.3, with a
+mean enable of 0.21. The largest ungated groups are ``splat_accumulate.run_sums`` (1,280 flops, 2.0 mW),
+``splat_merge.stage_data`` (825, 1.9 mW) and ``splat_accumulate.increment`` (896, 1.6 mW). By unit, splat accumulate
+takes 6.1 mW (1.6 mW of it in its clock tree), splat merge 6.5 mW, blur 6.5 mW and decide 2.4 mW.
+
+Means
+~~~~~
+
+Each means below is an RTL change in ``eco/power_rtl.patch`` on the release 1.1 sources. Every new clock gate is a
+``clock_gate`` wrapper with ``scan_en`` as its test enable and its unit's reset ORed into its enable. Savings are
+estimated from the breakdown, before layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Means
+     - Registers or nets
+     - Saving
+     - Timing and area
+     - Function
+   * - macro clock gates
+     - the clock pin of each of the ten macros, behind a gate opened by its port's registered ``chip_enable``
+     - 20.4 mW, estimate: 8 x 3.20 mW x 0.57 for the banks and 2 x 3.20 mW x 0.90 for the tables
+     - ten gates; the gate adds its delay to the macro's clock. The clock tree stage places the gate at the macro pin,
+       sizes it as ICGx4 and hangs its clock pin on the tree by the release's macro hookup, which moves up the tree
+       until the macro leads its input registers by 30 ps at FF; hold buffers make up a lead that falls short
+     - the macro acts only on an edge at which ``ce_in`` is high, and the gate opens on exactly the register that drives
+       ``ce_in``, so no edge that the macro uses is lost
+   * - bin gates in splat accumulate
+     - per bin, the increment registers (``increment``, 112 flops, and ``count_increment``, 2) and the run registers
+       (``run_sums``, 160, and ``run_counts``, 5), 2,232 flops behind 16 gates
+     - about 3 mW of the unit's 6.1 mW: a beat hits at most two of the eight bins
+     - an OR of the bin's 114 increment and count bits (about 300 cells in all) into the gate enables, off the
+       accumulate's one-cycle loop
+     - an increment gate is open while its bin is hit or its increment or count is not zero, and a run gate on the
+       first beat of a run or while they are not zero, so a closed edge would have reloaded the value held. A beat
+       whose costs are all 0 still counts, through ``count_increment``
+   * - decide word registers
+     - per lane the four 17-bit fields and the word address and data, and the table write address and data, 532 flops
+       behind five gates
+     - 0.6 mW: the words load once for every four vertices, in the decide phase only
+     - five gates; the enables are the registers' own load conditions
+     - each register keeps its load condition inside the gated clock, so it loads exactly as before
+   * - output FIFO entries
+     - the eight 35-bit entries of the slice's depth FIFO, one gate each
+     - 0.3 mW
+     - eight gates, enabled by the write and the write index
+     - as for decide
+   * - clock tree below the new gates
+     - the leaf buffers under each gate, which the tree builder places behind it
+     - included above
+     - none beyond the tree builder's own
+     - none
+
+The total estimate is about 24 mW, for about 61 mW at the workload, of which the standard cells take about 4 mW and
+the macros' clock pins about 20 mW. The macro share rests on the typical-only fakeram view, which charges the full
+access energy at every clock edge, so it is an estimate, and so is any power figure of this revision that meets the
+limit. Without the macro gates the estimate is 81 mW. The macro gates must save at least 8.9 mW, 43% of their
+estimate, for the limit to hold, and no standard-cell means of this plan closes the gap alone: the merge pipeline
+below would reach about 78 mW. The macros' fixed ``macro_mw`` of 18 mW is counted at every
+cycle by sign-off whatever the macro does, and nothing is claimed against it. The SRAM chip enables are already
+registered and high only on an access (43% and 10% of the cycles), so they stay as they are.
+
+Means not taken, from the same breakdown:
+
+* The merge pipeline (``splat_merge.stage_data``, ``read_record`` and ``write_record``, 1,291 flops, 3.0 mW) loads in
+  every cycle. Loading it only on valid cycles would leave those registers holding values that release 1.1 overwrites,
+  which a register-by-register proof cannot follow, so it is the next means if the limit is missed.
+* The blur lanes already sit behind gates open in 57% of the cycles, and the cost window and pixel registers load on
+  almost every cycle of the workload, whose pixel stream has no gaps.
+* Cell downsizing after routing is part of the release flow's leakage recovery already, which sizes and swaps Vt on
+  every path with slack.
+
+Every register of the power RTL holds the same state as in release 1.1 at every edge. The proof is register by
+register against the release 1.1 RTL, with each clock gate taken as the enable of its registers, and the release 1.1
+bench runs unchanged on the RTL and the netlists. The one point where the designs differ by construction is each
+macro's clock pin, which is compared through the argument above and the bench.
+
+Layout
+~~~~~~
+
+The revision is synthesized and laid out afresh with the release flow and settings, in the outline and pin places of
+release 1.3 (``flow/outline.tcl``), and keeps the ports, pins, pin order and outline of release 1.3's final layout.
+The 3,044 flip-flops that move behind gates take a later clock, which moves the mean clock arrival from which the port
+budgets count; the port skew check and the sign-off port budgets judge that on the layout.
+The only setting of its own (``flow/lp.mk``) is the macro clock gate's cell. Spare cell groups are then added to its
+routed layout by the revision B rules and plan (`Spare cell plan`_). The sign-off configuration uses the release
+functional constraints and revision B's shift constraints, which time ``scan_en``.

@@ -141,6 +141,27 @@ def merge_slots(random):
     return binned_scene(random, bins, disparity)
 
 
+# two runs in each cell hit one bin nine times, eight of them in the first four beats, so a run count that drops
+# bit 3 leaves the bins beside it empty; each band of four cell columns takes bins k and k + 4, with its
+# background at the far end of the luma range
+def lone_runs(random):
+    disparity = disparity_plane(random)
+    order = np.argsort(random.block((4,), 1 << 16))
+    low = np.repeat(order[np.arange(CELLS_X) // 4, None], CELLS_Y, axis=1)
+    first = random.block((CELLS_X, CELLS_Y), CELL_SIZE)
+    second = (first + 1 + random.block((CELLS_X, CELLS_Y), CELL_SIZE - 1)) % CELL_SIZE
+    ninth = CELL_SIZE // 2 + random.block((2, CELLS_X, CELLS_Y), CELL_SIZE // 2)
+
+    rows = np.arange(TILE_HEIGHT)[:, None] % CELL_SIZE
+    columns = np.arange(TILE_WIDTH + MARGIN)[None, :] % CELL_SIZE
+    bins = extend_cells(cell_map(np.where(low < 2, BINS - 1, 0)))
+    for pattern, (row, last) in enumerate(((first, ninth[0]), (second, ninth[1]))):
+        hit = rows == extend_cells(cell_map(row))
+        hit &= (columns < CELL_SIZE // 2) | (columns == extend_cells(cell_map(last)))
+        bins = np.where(hit, extend_cells(cell_map(low + 4 * pattern)), bins)
+    return binned_scene(random, bins, disparity)
+
+
 TILE_KINDS = {
     "scene": scene,
     "random": random_tile,
@@ -149,6 +170,7 @@ TILE_KINDS = {
     "one_bin": one_bin,
     "sparse": sparse,
     "merge_slots": merge_slots,
+    "lone_runs": lone_runs,
 }
 
 

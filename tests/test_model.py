@@ -9,6 +9,7 @@ REPOSITORY = Path(__file__).resolve().parent.parent
 sys.path.insert(0, str(REPOSITORY / "model"))
 
 import bilateral  # noqa: E402
+import scenes  # noqa: E402
 import streams  # noqa: E402
 import vectors  # noqa: E402
 
@@ -96,6 +97,16 @@ def test_blur_iteration_runs_x_then_y_then_z():
     expected = grid_zeros()
     expected[4:7, 3, 4, C] = 1
     check_equal(result, expected)
+
+
+def test_blur_nine_but_not_one_reaches_luma_neighbours():
+    grid = grid_zeros()
+    grid[5, 3, 2, C] = 9
+    result = bilateral.blur(grid, 1)
+    check_equal(result[5, 3, 1:4, C], [1, 2, 1])
+    grid[5, 3, 2, C] = 1
+    result = bilateral.blur(grid, 1)
+    check_equal(result[5, 3, 1:4, C], [0, 1, 0])
 
 
 # decide
@@ -190,6 +201,31 @@ def test_slice_valid_bin_combinations():
     assert slice_one(disparity, valid, 90, 1, 0) == (1000, True)
     assert slice_one(disparity, valid, 90, 2, 0) == (1100, True)
     assert slice_one(disparity, valid, 90, 3, 0) == (0, False)
+
+
+# scene kinds
+
+def test_lone_runs_nine_hits_per_run():
+    left, right, _ = scenes.tile_images("lone_runs", 5)
+    runs = (left >> 5).reshape(bilateral.TILE_HEIGHT, 16, 16)
+    marked = runs[runs.min(axis=-1) != runs.max(axis=-1)]
+    assert len(marked) == 2 * 16 * 8
+    check_equal(marked[:, :8], np.repeat(marked[:, :1], 8, axis=1))
+    check_equal((marked == marked[:, :1]).sum(axis=1), np.full(len(marked), 9))
+    ninth = 8 + np.argmax(marked[:, 8:] == marked[:, :1], axis=1)
+    assert set(ninth % 2) == {0, 1}
+
+    counts = bilateral.splat(left, right, C)[..., C]
+    lows = []
+    for band in range(4):
+        cells = counts[4 * band:4 * band + 4]
+        low = int(np.argmax(cells[0, 0] == 9))
+        expected = np.zeros(8, dtype=np.int64)
+        expected[[low, low + 4]] = 9
+        expected[7 if low < 2 else 0] = 256 - 18
+        check_equal(cells, np.broadcast_to(expected, cells.shape))
+        lows.append(low)
+    assert sorted(lows) == [0, 1, 2, 3]
 
 
 # ports and tag rule
@@ -326,7 +362,7 @@ def test_vectors_files_agree(tmp_path):
 
 def test_every_case_file_renders(tmp_path):
     cases = sorted((REPOSITORY / "tests" / "cases").glob("*.json"))
-    assert len(cases) == 8
+    assert len(cases) == 9
     for case in cases:
         result = vectors.render(case, tmp_path / case.stem, C)
         assert result.tables_left == 0 and not result.problems

@@ -7,20 +7,6 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 estimate_parasitics -placement
 
-# The SRAM clock pins are taken off the clock net so that the tree does not
-# balance them with the registers; they join the tree again below.
-set sram_clocks {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getType] ne "BLOCK"} {
-    continue
-  }
-  set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
-  lappend sram_clocks [list $iterm [$iterm getNet]]
-  $iterm disconnect
-}
-
-clock_tree_synthesis -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
-
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -140,6 +126,25 @@ proc nets_above {net} {
   return $found
 }
 
+# The SRAM clock pins are taken off the clock net so that the tree does not
+# balance them with the registers; they join the tree again below. A macro
+# behind a clock gate of its own is taken off at that gate's clock pin.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] ne "BLOCK"} {
+    continue
+  }
+  set iterm [$inst findITerm $::env(SRAM_CLOCK_PIN)]
+  set driver [driver_of [$iterm getNet]]
+  if {$driver ne "NULL" && [is_clock_gate [$driver getInst]]} {
+    set iterm [[$driver getInst] findITerm $::env(CLOCK_GATE_CLOCK_PIN)]
+  }
+  lappend sram_clocks [list $inst $iterm [$iterm getNet]]
+  $iterm disconnect
+}
+
+clock_tree_synthesis -max_sink_slew $::env(CTS_MAX_SINK_SLEW)
+
 # the tap-side buffer of a macro's pair, moved onto a net and beside its driver
 proc hang_pair {tap_input near_tap net} {
   $tap_input disconnect
@@ -163,8 +168,7 @@ proc early_arrival {pin_name} {
 # hold is met mostly by that skew.
 set_propagated_clock [all_clocks]
 foreach entry $sram_clocks {
-  lassign $entry sram_clock root_net
-  set sram [$sram_clock getInst]
+  lassign $entry sram sram_clock root_net
   array unset votes
   set register_clocks {}
   foreach iterm [$sram getITerms] {
@@ -201,8 +205,17 @@ foreach entry $sram_clocks {
   # the set margin at the fast corner.
   set tap [$block findNet $best]
   $sram_clock connect $tap
+
+  # A macro's own clock gate is moved to the macro pin and sized for it, so
+  # that the long wire from the tree is driven by the pair and not by the gate.
+  set gate [$sram_clock getInst]
+  if {$gate ne $sram && [info exists ::env(SRAM_CLOCK_GATE)]} {
+    lassign [[$sram findITerm $::env(SRAM_CLOCK_PIN)] getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate swapMaster [[ord::get_db] findMaster $::env(SRAM_CLOCK_GATE)]
+  }
   lassign [$sram_clock getAvgXY] found x y
-  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [$sram getName]/$::env(SRAM_CLOCK_PIN)] \
+  insert_buffer -buffer_cell $::env(SRAM_CLOCK_BUFFER) -load_pins [get_pins [[$sram_clock getInst] getName]/[[$sram_clock getMTerm] getName]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_buffer -net_name sram_clock
   set near_pin [[driver_of [$sram_clock getNet]] getInst]
