@@ -111,13 +111,24 @@ verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))[
 
 signoff: vectors
 	status=0; $(MAKE) signoff-1.0 || status=1; $(MAKE) signoff-1.1 || status=1; $(MAKE) signoff-1.3 || status=1; \
-	$(MAKE) signoff-1.4 || status=1; $(MAKE) signoff-1.5 || status=1; $(MAKE) signoff-1.6 || status=1; \
-	$(MAKE) signoff-1.7 || status=1; \
+	$(MAKE) -j 2 signoff-after-1.3 || status=1; \
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
 	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT)),"\
 	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT)), revision B $(call verdict,$(SPARE_SIGNOFF_REPORT)),"\
 	  "revision B1 $(call verdict,$(METAL_SIGNOFF_REPORT)), release 1.7 $(call verdict,$(LP_SIGNOFF_REPORT))"; \
 	exit $$status
+
+# The levels built on release 1.3 are signed off two at a time, each stream one level after the other with its own
+# make at one job, so that no stage runs twice at once. Each layout tool run and sign-off run keeps its own pinned
+# thread count, so the results are those of a run alone.
+.PHONY: signoff-after-1.3 signoff-stream-fast signoff-stream-compact
+signoff-after-1.3: signoff-stream-fast signoff-stream-compact
+
+signoff-stream-fast:
+	status=0; $(MAKE) -j 1 signoff-1.4 || status=1; $(MAKE) -j 1 signoff-1.6 || status=1; exit $$status
+
+signoff-stream-compact:
+	status=0; $(MAKE) -j 1 signoff-1.5 || status=1; $(MAKE) -j 1 signoff-1.7 || status=1; exit $$status
 
 signoff-1.0: vectors
 	$(MAKE) synth

@@ -74,6 +74,21 @@ kyllini_sde_fast,setup_slack_ns,0.001913
 kyllini_sde_fast,synth_cells,51937
 kyllini_sde_fast,timed_endpoints,93762
 kyllini_sde_fast,wire_length_um,814822
+kyllini_sde_lp,bench_slice_latency,5
+kyllini_sde_lp,bench_tile_cycles,16385
+kyllini_sde_lp,cell_area_um2,11117.9
+kyllini_sde_lp,core_area_um2,67282.6
+kyllini_sde_lp,die_area_um2,70147.3
+kyllini_sde_lp,excepted_endpoints,124
+kyllini_sde_lp,exceptions,33
+kyllini_sde_lp,hold_slack_ns,0.008961
+kyllini_sde_lp,max_delays_ns,0.84
+kyllini_sde_lp,period_ns,0.8417
+kyllini_sde_lp,power_mw,60.8864
+kyllini_sde_lp,setup_slack_ns,0.022843
+kyllini_sde_lp,synth_cells,51139
+kyllini_sde_lp,timed_endpoints,94161
+kyllini_sde_lp,wire_length_um,828105
 kyllini_sde_metal,bench_slice_latency,5
 kyllini_sde_metal,bench_tile_cycles,16385
 kyllini_sde_metal,cell_area_um2,10830.3
