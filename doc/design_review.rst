@@ -469,7 +469,8 @@ budget of ``dep_tready``.
        still open the run gate through its count, or ``run_counts`` misses the hits.
      - medium
      - The plan names both groups, 112 cost bits and the 2-bit count, and the gate enables OR all 114.
-     - Sign-off ``rtl`` against the release 1.1 sources (``make lp-rtl-against-1.1``), register by register
+     - Sign-off ``rtl`` against the release 1.1 sources (``make lp-rtl-against-1.1``), in which no splat register is
+       among the points not proved, and the bench case ``+test=gaps +case=counts``
    * - P4
      - 3,044 flip-flops behind new gates take a later clock, which moves the mean clock arrival that the port budgets
        count from, and the plan budgeted none of it.

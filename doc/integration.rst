@@ -214,6 +214,41 @@ its clock insertion delay, are:
 
 .. include:: views_metal/insertion.inc
 
+Low-power revision ``kyllini_sde_lp`` (release 1.7)
+---------------------------------------------------
+
+``kyllini_sde_lp`` is the release 1.1 function with more clock gating (:doc:`plan`, section "Power recovery"),
+synthesized and laid out afresh in release 1.3's outline, with spare cell groups by the revision B rules. It takes
+release 1.3's slot on the die. Its views are made by ``make lp-views`` into ``build/lp/views`` under release 1.3's file
+names and read back by ``make lp-views-check``, whose LEF comparison requires release 1.3's pins and outline.
+
+What stays the same: the function, the register map and every port's behaviour, the latency and tile rate, the
+outline, every pin's shape, edge, layer and order, the supply straps on M9, the reserved M7 bands, the 16 scan chains
+and their ports, the clock ports, the port budgets and the ``func`` constraints. The sign-off configuration holds
+ports, pins, pin order and outline frozen against release 1.3.
+
+What changes for the chip:
+
+* power at the workload, about 61 mW against release 1.3's 85.0 mW, most of it from clock gates on the macros' clock
+  pins. The figure rests on the SRAM macros' typical-only views and is an estimate (``runs/power_recovery.rst``). The
+  supply current drawn by the block per cycle now follows the traffic more closely, since idle macros and registers
+  take no clock edge.
+* the GDS, netlist, SPEF and Liberty views, which are new. The LEF's obstructions differ, and its pins and outline do
+  not.
+* the timing at the ports and the clock insertion delay, within the budgets, as in the tables below.
+* the scan chains, which hold a different order of 17,927 flip-flops, 94 of them spare; a tester pattern must be
+  generated from this revision's netlist.
+
+The worst slack of each port group in ``func``, from the revision's flat view and, in parentheses, from its Liberty
+view, and its clock insertion delay, are:
+
+.. include:: views_lp/port_timing.inc
+
+.. include:: views_lp/insertion.inc
+
+The Liberty views' earliest ``clk`` insertion at SS reads 3.5 ps later than the netlist's, and setup at FF in
+``func`` 1.4 ps below sign-off, both outside the readback's tolerances (``signoff/pending``).
+
 Pins
 ----
 

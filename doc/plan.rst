@@ -1178,10 +1178,11 @@ Means not taken, from the same breakdown:
 * Cell downsizing after routing is part of the release flow's leakage recovery already, which sizes and swaps Vt on
   every path with slack.
 
-Every register of the power RTL holds the same state as in release 1.1 at every edge. The proof is register by
-register against the release 1.1 RTL, with each clock gate taken as the enable of its registers, and the release 1.1
-bench runs unchanged on the RTL and the netlists. The one point where the designs differ by construction is each
-macro's clock pin, which is compared through the argument above and the bench.
+Every register of the power RTL holds the same state as in release 1.1 at every edge. The sign-off ``rtl`` check,
+run on the final layout with the release 1.1 sources as the design, compares them register by register with each
+clock gate taken as the enable of its registers, and the release 1.1 bench runs unchanged on the RTL and the
+netlists. The one point where the designs differ by construction is each macro's clock pin, which that check reports
+and which rests on the argument above and the bench.
 
 Layout
 ~~~~~~

@@ -426,6 +426,36 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``release_1.6_run.txt``, ``releases.rst``
+   * - low-power revision, first layout: macro clock gates as placed and ICGx1, the macros behind their input registers, judged after the clock tree
+     - 51,149 cells, working tree before 2fcf151
+     - clock tree, flow
+     - -67.3 ps
+     - -1,419 ps
+     - -69.7 ps
+     -
+     -
+     - 327.9 x 205.2 um
+     - ``power_recovery.rst``
+   * - low-power revision, second layout: gates at the macro pins, ICGx4, release flow constraints; whole sign-off (FAIL: ``scan_en`` hold in ``shift``, -40.8 ps at FF on 961 endpoints)
+     - working tree before 2fcf151
+     - final, flow
+     - +12.0 ps
+     - 0
+     - +10.5 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``power_recovery.rst``
+   * - low-power revision, third layout: flow constraints with ``scan_en`` timed, spare groups; whole sign-off, recorded (SIGNOFF PASS, ``goals`` with 60.9 mW at the workload, an estimate)
+     - 015e8cc
+     - sign-off
+     - +22.8 ps
+     - 0
+     - +9.0 ps
+     - 11
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_lp.txt``, ``power_recovery.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit
