@@ -456,6 +456,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_lp.txt``, ``power_recovery.rst``
+   * - release 1.7 release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone, eight layouts, the levels after release 1.3 two at a time (SIGNOFF PASS eight times, record compared, layouts byte-identical)
+     - 437f96c
+     - sign-off
+     - +22.8 ps
+     - 0
+     - +9.0 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``release_1.7_run.txt``, ``releases.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

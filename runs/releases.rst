@@ -5,7 +5,8 @@ Kyllini-SDE is delivered as one flat hard macro on ASAP7, ``kyllini_sde``. Relea
 Releases 1.1 and 1.3 are ECOs on the routed layout of the release before, and release 1.2 changed only the hand-off
 views. Release 1.4 adds a speed grade, ``kyllini_sde_fast``, in the outline and pins of release 1.3, and release 1.5 a
 compact derivative, ``kyllini_sde_compact``, in a smaller outline with release 1.3's pin order. Release 1.6 adds spare cells to the release 1.3 layout (revision B, ``kyllini_sde_spare``) and
-a metal-only functional change on them (revision B1, ``kyllini_sde_metal``). A release run is
+a metal-only functional change on them (revision B1, ``kyllini_sde_metal``), and release 1.7 a low-power revision,
+``kyllini_sde_lp``, in release 1.3's outline and pins. A release run is
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone beside the lock, with an empty build folder and HOME.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
@@ -17,6 +18,13 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Change
      - Release run
      - Outcome
+   * - 1.7
+     - RELEASE_COMMIT
+     - low-power revision ``kyllini_sde_lp``: 39 more clock gates, laid out afresh with spare groups, 60.9 mW at the
+       workload (an estimate)
+     - clean clone of 437f96c, 177 minutes, the levels after release 1.3 two at a time
+     - SIGNOFF PASS for releases 1.0, 1.1, 1.3, 1.4, 1.5, revisions B and B1 and release 1.7, eight layouts
+       byte-identical
    * - 1.6
      - bb35e25
      - revision B with 738 spare cells in the release 1.3 layout, and revision B1, STATUS bit 3 and INFO REVISION by
@@ -53,6 +61,28 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - layout of the RTL
      - clean clone of ef73bbd, 26 minutes
      - SIGNOFF PASS, layout byte-identical
+
+Release 1.7
+-----------
+
+Release 1.7 is commit RELEASE_COMMIT, which holds every one of its files and the record of its release run. It adds
+the low-power revision ``kyllini_sde_lp`` (:doc:`power_recovery`), specified in :doc:`../doc/plan` ("Power recovery")
+and reviewed before its signed-off layout was built (:doc:`../doc/design_review`, P1 to P5). Its RTL is
+``eco/power_rtl.patch`` on the release 1.1 sources, and its bench is the release 1.1 bench with one more run on a new
+case. The whole run ``signoff run signoff/kyllini_sde_lp.toml -j 8 --record`` on the layout of commit 015e8cc ended
+SIGNOFF PASS with ``goals`` (``power_mw`` 60.886, at most 72.2) and ``frozen`` keeping ports, pins, pin order and
+outline against release 1.3 (``signoff_kyllini_sde_lp.txt``). Every own check passed. Its views read back with
+release 1.3's pins and three misses of the readback's tolerances (:doc:`views_readback`, Release 1.7).
+
+The release run, ``make signoff SIGNOFF_ARGS=--release`` on a clean clone of commit 437f96c beside the lock with an
+empty build folder and HOME, built and signed off all eight layouts in one run of 2 hours 57 minutes
+(``release_1.7_run.txt``). After release 1.3, two streams ran side by side (release 1.4 and revisions B and B1;
+release 1.5 and release 1.7), each sign-off at 8 cores and each layout run at its pinned 8 threads, and the machine's
+memory in use peaked at 41.8 GB of 47 GB. All eight final DEFs are byte-identical to their recorded hashes
+(``release_1.*_final_def.sha256``, ``revision_b_final_def.sha256``, ``revision_b1_final_def.sha256``), the one of
+release 1.7 taken from the build of its recorded run. All eight ended SIGNOFF PASS with ``record`` passing 17 of 17
+items, and every own check passed, the spare reports of B, B1 and release 1.7 and their expected failures on the
+copies with a floating spare input among them. The run changed no committed file.
 
 Release 1.6
 -----------

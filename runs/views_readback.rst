@@ -367,3 +367,26 @@ derivative's LEF with the names of ``apb_pwdata[0]`` and ``apb_pwdata[1]`` swapp
 
 and ``tests/test_views_pin_order.py`` holds it to failing on swapped pins, a pin on another layer or edge, and a
 missing pin.
+
+Release 1.7
+-----------
+
+``make lp-views lp-views-doc lp-views-check lp-views-spef`` (8 threads) on the low-power revision's layout of commit
+015e8cc, against its recorded run (``--record-name kyllini_sde_lp``). The views are made from the release ``func``
+constraints and release 1.3's shift constraints, which time ``scan_en``, and the readback requires release 1.3's
+outline and signal pins in the LEF. The readback ended with three of 75 items failed::
+
+    PASS LEF outline and signal pins equal build/eco2/views/kyllini_sde.lef's: 215 pins against 215, 0 differ []
+    PASS worst hold as in the recorded sign-off run, ff.func: views 8.961 ps, runs/signoff_kyllini_sde_lp.txt 8.961 ps
+    FAIL worst setup as in the recorded sign-off run, ff.func: views 164.054 ps, runs/signoff_kyllini_sde_lp.txt 165.440 ps
+    FAIL clk insertion of the Liberty view against the netlist, ss.func: view 200.92 to 330.51 ps (tree arcs at 69.2 ps slew, derated 0.95 and 1.05, and the driving cell), netlist 197.45 to 330.80 ps
+    FAIL clk insertion of the Liberty view against the netlist, ss.shift: (the same figures)
+    FAIL views readback: 3 of 75 items
+    PASS views doc: tables match 8 files in doc/views_lp, die 334.8 x 209.52 um, 215 signal pins
+
+``make lp-views-spef`` found the hand-off SPEF equal to the recorded run's extraction (644,314 resistors each, no net
+over 5% apart), so the 1.39 ps of the FF setup path (``lum_tlast`` to ``slice.lum_framing_event``) do not come from
+the parasitics. The readback allows 1.0 ps there. The earliest ``clk`` insertion of the Liberty views at SS is 3.47
+ps later than the netlist's, where 3.0 ps are allowed, and the latest agrees within 0.3 ps. Neither cause was traced
+further, and both stand in ``signoff/pending``. A first readback failed the same three items and the comparison with
+``doc/views_lp``, which ``make lp-views-doc`` then wrote.
