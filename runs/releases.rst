@@ -19,7 +19,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Release run
      - Outcome
    * - 1.7
-     - RELEASE_COMMIT
+     - 4d7ab00
      - low-power revision ``kyllini_sde_lp``: 39 more clock gates, laid out afresh with spare groups, 60.9 mW at the
        workload (an estimate)
      - clean clone of 437f96c, 177 minutes, the levels after release 1.3 two at a time
@@ -65,7 +65,7 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
 Release 1.7
 -----------
 
-Release 1.7 is commit RELEASE_COMMIT, which holds every one of its files and the record of its release run. It adds
+Release 1.7 is commit 4d7ab00, which holds every one of its files and the record of its release run. It adds
 the low-power revision ``kyllini_sde_lp`` (:doc:`power_recovery`), specified in :doc:`../doc/plan` ("Power recovery")
 and reviewed before its signed-off layout was built (:doc:`../doc/design_review`, P1 to P5). Its RTL is
 ``eco/power_rtl.patch`` on the release 1.1 sources, and its bench is the release 1.1 bench with one more run on a new
