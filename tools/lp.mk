@@ -9,25 +9,39 @@ LP_SYNTH_DIR     = $(LP_DIR)/synth
 LP_NETLIST       = $(LP_SYNTH_DIR)/kyllini_sde.v
 LP_PNR_DIR       = $(LP_DIR)/pnr
 LP_SPARE_DIR     = $(LP_DIR)/spare
-LP_CONFIG        = signoff/kyllini_sde_lp.toml
-LP_LIMITS        = signoff/kyllini_sde_lp.limits.toml
+LP_CONFIG       ?= signoff/kyllini_sde_lp.toml
+LP_LIMITS       ?= signoff/kyllini_sde_lp.limits.toml
+
+# the patches on top of the release 1.1 sources, the layout settings and the names of the results; tools/fix.mk
+# sets them for the revisions of release 1.8
+LP_RTL_PATCHES  ?= eco/power_rtl.patch
+LP_TB_PATCHES   ?=
+LP_GRADE        ?= flow/lp.mk
+LP_NAME         ?= kyllini_sde_lp
+LP_VIEWS_DOC    ?= doc/views_lp
 
 .PHONY: lp-sources lp-bench lp-synth lp-equivalence lp-rtl-against-1.1
 
-# the release 1.1 sources with the power patch on top; the release 1.1 bench stays as it is
-$(LP_SRC)/.done: eco/rtl.patch eco/tb.patch eco/power_rtl.patch $(RTL_FILES) $(wildcard tb/*.sv tb/models/*.sv)
-	rm -rf $(LP_SRC)
-	mkdir -p $(LP_SRC)
-	cp -r rtl tb $(LP_SRC)/
-	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < eco/rtl.patch
-	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < eco/tb.patch
-	patch -p1 --no-backup-if-mismatch -d $(LP_SRC) < eco/power_rtl.patch
+# the release 1.1 sources with the revision's patches on top; without bench patches the release 1.1 bench stays as
+# it is. Only files whose content changed get a new date, so that a bench patch leaves synthesis and layout standing.
+$(LP_SRC)/.done: eco/rtl.patch eco/tb.patch $(LP_RTL_PATCHES) $(LP_TB_PATCHES) $(RTL_FILES) \
+		$(wildcard tb/*.sv tb/models/*.sv)
+	rm -rf $(LP_SRC).new
+	mkdir -p $(LP_SRC).new $(LP_SRC)
+	cp -r rtl tb $(LP_SRC).new/
+	patch -p1 --no-backup-if-mismatch -d $(LP_SRC).new < eco/rtl.patch
+	patch -p1 --no-backup-if-mismatch -d $(LP_SRC).new < eco/tb.patch
+	for change in $(LP_RTL_PATCHES) $(LP_TB_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(LP_SRC).new < $$change || exit 1; \
+	done
+	rsync -r --checksum --delete $(LP_SRC).new/ $(LP_SRC)/
+	rm -rf $(LP_SRC).new
 	touch $@
 
 lp-sources: $(LP_SRC)/.done
 
 lp-bench: lp-sources vectors
-	signoff run $(LP_CONFIG) --only lock,design,bench -j 8 --out build/signoff_lp_bench
+	signoff run $(LP_CONFIG) --only lock,design,bench -j 8 --out build/signoff_$(LP_NAME)_bench
 
 # synthesis of the power RTL with the release settings
 lp-synth: lp-sources
@@ -35,13 +49,14 @@ lp-synth: lp-sources
 
 # equivalence of the netlist with the power RTL
 lp-equivalence: lp-synth
-	$(MAKE) equivalence SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" EQCHECK_DIR=$(realpath build)/lp/equivalence
+	$(MAKE) equivalence SYNTH_DIR=$(LP_SYNTH_DIR) RTL_FILES="$(LP_RTL_FILES)" \
+	  EQCHECK_DIR=$(realpath build)/$(patsubst build/%,%,$(LP_DIR))/equivalence
 
 # layout in release 1.3's outline; the release outline script is not run on the new netlist
 # The compact derivative's flow constraints are the release's with scan_en timed, so that layout repairs its hold to
 # the scan flops and test enables that the shift constraints time.
 LP_SDC_flow = constraints/$(DESIGN_NAME)_compact.flow.sdc
-LP_LAYOUT = PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST) SDC_FILE=$(LP_SDC_flow) GRADE_CONFIG=flow/lp.mk \
+LP_LAYOUT = PNR_DIR=$(LP_PNR_DIR) NETLIST=$(LP_NETLIST) SDC_FILE=$(LP_SDC_flow) GRADE_CONFIG=$(LP_GRADE) \
 	MODE_SDC_shift=$(ECO2_SDC_shift) PATH_CLASS_SDC=constraints/$(DESIGN_NAME).func.sdc \
 	-o flow/outline.tcl
 
@@ -63,7 +78,7 @@ lp-gate: lp-place
 	$(MAKE) pnr-gate $(LP_LAYOUT)
 
 lp-early: lp-place
-	signoff run $(LP_CONFIG) --early $(LP_PNR_DIR)/3_3_detail_place.def --out build/signoff_lp_early
+	signoff run $(LP_CONFIG) --early $(LP_PNR_DIR)/3_3_detail_place.def --out build/signoff_$(LP_NAME)_early
 
 lp-placed-check: lp-place
 	$(PYTHON) scripts/check_floorplan.py --def $(LP_PNR_DIR)/3_3_detail_place.def \
@@ -89,7 +104,7 @@ lp-timing: lp-final
 	$(MAKE) spare-timing $(LP_SPARE)
 
 lp-layout-image: lp-final
-	DEF_FILE=$(LP_FINAL_DIR)/final.def IMAGE_FILE=runs/kyllini_sde_lp_layout.png QT_QPA_PLATFORM=offscreen \
+	DEF_FILE=$(LP_FINAL_DIR)/final.def IMAGE_FILE=runs/$(LP_NAME)_layout.png QT_QPA_PLATFORM=offscreen \
 	$(OPENROAD) -no_init -no_splash -exit $(FLOW_SCRIPTS)/layout_image.tcl
 
 # power of a sign-off run by kind, unit, register group and clock gate, at the run's workload
@@ -134,8 +149,8 @@ lp-scan-en: lp-final
 	$(MAKE) pnr-scan-en PNR_DIR=$(LP_FINAL_DIR) -o $(LP_FINAL_DIR)/final.odb
 
 # hand-off views, with scan_en timed in shift; the outline and pins must equal release 1.3's abstract
-LP_VIEWS = PNR_DIR=$(LP_FINAL_DIR) VIEWS_DIR=$(LP_DIR)/views VIEWS_RECORD_NAME=kyllini_sde_lp VIEWS_DOC_CHECK=1 \
-	VIEWS_DOC_OUT=doc/views_lp VIEWS_SAME_PINS=$(ECO2_DIR)/views/kyllini_sde.lef VIEW_SDC_shift=$(ECO2_SDC_shift) \
+LP_VIEWS = PNR_DIR=$(LP_FINAL_DIR) VIEWS_DIR=$(LP_DIR)/views VIEWS_RECORD_NAME=$(LP_NAME) VIEWS_DOC_CHECK=1 \
+	VIEWS_DOC_OUT=$(LP_VIEWS_DOC) VIEWS_SAME_PINS=$(ECO2_DIR)/views/kyllini_sde.lef VIEW_SDC_shift=$(ECO2_SDC_shift) \
 	HANDOFF_FREED_shift= VIEWS_TIMED_shift=scan_en -o $(LP_FINAL_DIR)/final.odb
 
 .PHONY: lp-checks lp-spare-report lp-spare-report-fault lp-scan-en lp-views lp-views-check lp-views-doc lp-views-spef
