@@ -84,8 +84,8 @@ from the grade's whole sign-off run (``runs/signoff_kyllini_sde_fast.txt``).
      - 1.75% and 1.53%
      - 1.98% (13.9 mV) and 1.62% (11.3 mV)
    * - Settings and status lag through the crossings
-     - about 70 ``clk`` cycles (59 ns)
-     - about 78 ``clk`` cycles (the same time)
+     - the bounds in ``pclk`` and ``clk`` cycles of :doc:`interface`, section "Registers"
+     - the same bounds, with ``clk`` cycles of 757.5 ps
    * - Registers that capture ``lum_*``
      - on the balanced tree
      - up to 30 ps after the mean clock arrival, within sign-off's 5% window for port registers
@@ -186,7 +186,7 @@ Revision B, ``kyllini_sde_spare``, is the release 1.3 layout with 45 groups of s
 (``runs/spare_metal.rst``). Its function, ports and registers are those of release 1.3, and no cell of release 1.3
 moved or changed. Revision B1, ``kyllini_sde_metal``, is B with a change made in the metal layers alone: spare cells
 of B are rewired to add STATUS bit 3, DEPTH_STALL, and INFO bits 11:8, REVISION = 1 (:doc:`interface`, section
-"Registers"). Software can tell B1 from every earlier layout by REVISION, which reads 0 there. B1 is the revision to
+"Registers"). Software can tell B1 from every other layout by REVISION, which reads 0 there. B1 is the revision to
 integrate, and its views are made by ``make metal-views`` into ``build/metal/views`` under release 1.3's file names
 and read back by ``make metal-views-check``, whose LEF comparison requires release 1.3's pins and outline.
 
@@ -325,7 +325,8 @@ Clocks and resets
 Both clocks enter through a single pin each and need no balancing with each other, because every path between them
 passes a two-flop synchronizer. Each reset pin reaches only the presets of its own synchronizer and is bounded at
 840 ps from the pin in place of a recovery check, with no removal check. The chip must hold both resets inactive
-while scan shifts.
+while scan shifts. The least length of each reset, the order of the resets at power-up and the rule that ``pclk`` runs
+whenever the core runs are given in :doc:`interface`, section "Resets".
 
 The bound is a ``set_max_delay`` from the pin to points inside the block with no clock, and a Liberty pin can carry
 only arcs to an output or checks against a clock pin, so the views cannot hold it. ``write_timing_model`` writes the

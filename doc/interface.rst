@@ -213,9 +213,17 @@ A pixel tile is one header beat followed by 16,384 pixel beats in raster order. 
 ``pix_tlast`` is 1 on beat 16,383 and 0 elsewhere. The right image arrives already shifted by B, so candidate d
 compares left pixel x with right pixel x - d of the same row.
 
-``pix_tready`` is 0 during a core reset, during the 256-cycle buffer clear after it, and while a header waits for a
-free tile buffer. It stays high across a tile boundary when the other buffer is free. Data beats of a tile are never
-held off.
+A header is taken only when it can start its tile at once, that is when a tile buffer is free that no earlier header
+has claimed. Inside a tile ``pix_tready`` is 1 in every cycle, so the data beats of a started tile are never held off.
+After a tile's last data beat (``pix_tlast``, or beat 16,383), and after a core reset once the 256-cycle buffer clear
+has ended, ``pix_tready`` is 1 exactly while a buffer is free for the next header. A header with no free buffer
+therefore waits on the bus with ``pix_tready`` = 0, and ``pix_tready`` stays 1 across a tile boundary when the other
+buffer is free. While a buffer is free, a tile of one header and 16,384 data beats takes 16,385 cycles.
+``pix_tready`` is 0 during a core reset and the buffer clear after it.
+
+A header inside a tile is a framing error, and it is taken like the data beat that was due. It ends that tile and, if
+a buffer is free, starts its own tile in the same cycle. Otherwise it waits in the input register, ``pix_tready`` is 0
+from the next cycle until a buffer is free, and its data beats wait on the bus.
 
 Guide stream
 ------------
@@ -251,7 +259,8 @@ cell of the next ready table in the following cycle, and the depth beat follows 
 ``lum_tready`` low, while no result table is ready, and its depth beat then follows 7 cycles after a table becomes
 ready, that is after decide has written the table's last word. Every other first beat, whatever its tag, is answered
 within 7 cycles when a table is ready. While ``dep_tvalid`` is high and ``dep_tready`` low, the beat is held unchanged.
-``dep_tvalid`` is 0 during a core reset.
+A waiting depth beat is presented in every cycle, so the output adds no gap between beats. ``dep_tvalid`` is 0 during
+a core reset.
 
 Tiles and tags
 ~~~~~~~~~~~~~~
@@ -267,7 +276,8 @@ guide tile's first beat, and diff = (G - T) mod 16:
      - Outcome
    * - 0
      - the guide tile belongs to the table
-     - the tile is sliced and the table is released once the record of its last cell has been read
+     - the tile is sliced, and the table is released once the record of its last run has been read, after beat
+       16,368 is taken. TILES counts the release then.
    * - 1 to 7
      - the table's guide tile was lost
      - the table is released unused and G is compared with the next table
@@ -304,12 +314,14 @@ a beat with ``lum_tuser[0]`` = 1 on the guide port.
      - PIX_FRAMING
    * - B > 4096 - ``CANDIDATES``
      - the tile is processed with all vertices invalid
-     - BASE_RANGE
+     - BASE_RANGE, raised when the header is taken
    * - ``lum_tlast`` on beat k < 16,383
-     - the guide tile ends after beat k, whose depth beat has ``dep_tlast``; the table is released
+     - the guide tile ends after beat k, whose depth beat has ``dep_tlast``, and the tile's table, if it holds one,
+       is released
      - LUM_FRAMING
    * - guide beat 16,383 without ``lum_tlast``
-     - the guide tile ends there, whose depth beat has ``dep_tlast``; beats are dropped until a first beat
+     - the guide tile ends there, whose depth beat has ``dep_tlast``, and the tile's table, if it holds one, is
+       released. Beats are dropped until a first beat.
      - LUM_FRAMING
    * - first beat inside a guide tile
      - the current guide tile ends with no further depth beat and no ``dep_tlast``; the first beat starts a new tile
@@ -323,10 +335,10 @@ Each header yields one result table, which slice releases once, so the pipeline 
 Registers
 ---------
 
-The APB3 slave answers with no wait states: ``apb_pready`` is 1 in the first access cycle, with ``apb_prdata`` and
-``apb_pslverr``. Addresses are byte offsets and bits 1:0 are ignored. Because ``apb_penable`` is shared by every slave
-on the bus, a cycle with ``apb_psel`` = 0 changes no register, even when it follows a setup cycle that selected this
-block.
+The APB3 slave answers with no wait states, apart from the first cycles after ``presetn`` rises (see `Resets`_).
+``apb_pready`` is 1 in the first access cycle, with ``apb_prdata`` and ``apb_pslverr``. Addresses are byte offsets and
+bits 1:0 are ignored. Because ``apb_penable`` is shared by every slave on the bus, a cycle with ``apb_psel`` = 0
+changes no register, even when it follows a setup cycle that selected this block.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +357,7 @@ block.
      - STATUS
      - read, write 1 to clear
      - 0x0
-     - [0] PIX_FRAMING, [1] LUM_FRAMING, [2] BASE_RANGE, [3] DEPTH_STALL (revision B1)
+     - [0] PIX_FRAMING, [1] LUM_FRAMING, [2] BASE_RANGE, [3] DEPTH_STALL (revision B1 only)
    * - 0x008
      - TILES
      - read
@@ -360,21 +372,23 @@ block.
 Unused bits read 0.
 
 * CTRL: a write of 1 to 8 in bits 3:0 takes effect, other bits being ignored. A write of 0 or of 9 to 15 leaves the
-  register unchanged and answers with ``apb_pslverr`` = 1. The core takes the new value within about 70 core cycles,
-  and blur applies it from the next tile that enters blur.
+  register unchanged and answers with ``apb_pslverr`` = 1. The core takes the new value within 8 ``pclk`` cycles plus
+  13 core cycles of the write (about 110 core cycles at the nominal clocks), and blur applies it from the next tile
+  that enters blur.
 * STATUS: bits are set by events in the core domain and stay set until a write of 1 clears them. When a set and a
   clear of the same bit meet in one ``pclk`` cycle, the set wins. An event usually reaches the register within about
   70 core cycles, one handshake of the status crossing. An event that just misses a transfer waits for the next one,
-  so the bound is 12 ``pclk`` cycles plus 8 core cycles (about 150 core cycles at the nominal clocks).
+  so the bound is 12 ``pclk`` cycles plus 8 core cycles (about 150 core cycles at the nominal clocks). Events from
+  different ports, even at one clock edge, may reach STATUS in different transfers.
 * DEPTH_STALL (revision B1): set when a depth beat waits on the stitcher, that is at a rising edge of ``clk`` with
   ``dep_tvalid`` = 1 and ``dep_tready`` = 0 while ``rst_n`` is high. One such edge is enough. The bit travels to
   STATUS as the other events do and is cleared by a write of 1. A port register and the pending event add two core
   cycles to the status path, so the bit is set within 12 ``pclk`` cycles plus 10 core cycles of the edge (about 150
   core cycles at the nominal clocks), and usually within about 70. A read before then may return it set or clear.
 * REVISION: the layout revision of the block, 1 in revision B1 (``kyllini_sde_metal``). It reads 0 in releases 1.0 to
-  1.5 and in revision B (``kyllini_sde_spare``), as unused bits do there.
-* TILES: the count travels with the status transfers, so it lags the core by up to about 70 core cycles. It wraps at
-  65,536.
+  1.5, in revision B (``kyllini_sde_spare``) and in the low-power revision (``kyllini_sde_lp``), as unused bits do
+  there.
+* TILES: the count travels with the status transfers, so it lags the core as the events do. It wraps at 65,536.
 * A read of any other offset returns 0 with ``apb_pslverr`` = 1. A write to TILES, INFO or any other offset has no
   effect and answers with ``apb_pslverr`` = 1.
 
@@ -388,8 +402,9 @@ Resets
      - Core side
      - APB side
    * - ``rst_n`` low
-     - ``pix_tready``, ``lum_tready`` and ``dep_tvalid`` are 0. Every tile in flight is lost, and a held depth beat is
-       withdrawn.
+     - ``pix_tready``, ``lum_tready`` and ``dep_tvalid`` are 0 from the first rising edge of ``clk`` after ``rst_n``
+       falls. A pixel or guide beat transferred at that edge is lost with the tiles in flight. A depth beat taken at
+       that edge is the next beat of the stream, and a depth beat not yet taken is withdrawn.
      - keeps running; CTRL, STATUS and TILES keep their values
    * - first cycles after ``rst_n`` rises
      - both tile buffers are cleared in 256 cycles, and ``pix_tready`` rises with the 260th rising edge of ``clk``
@@ -402,10 +417,16 @@ Resets
    * - ``presetn`` low
      - keeps running with its copy of ITERATIONS; events, DEPTH_STALL included, stay pending and reach STATUS with
        the status transfers after ``presetn`` rises
-     - ``apb_pready`` is 0; registers take their reset values
-   * - first cycle after ``presetn`` rises
+     - ``apb_pready`` is 0 from the first rising edge of ``pclk`` after ``presetn`` falls, and the registers take
+       their reset values
+   * - first cycles after ``presetn`` rises
      - takes ITERATIONS = 8 with the next settings transfer
-     - an access in this cycle completes normally with no wait state
+     - ``apb_pready`` stays 0 until the fourth rising edge of ``pclk`` after ``presetn`` rises, so an access begun
+       before then completes, with wait states, in the cycle after that edge
+
+Each reset must stay low for at least one cycle of its own clock. At power-up both must be low together, with both
+clocks running, for at least four rising edges of ``pclk`` before either rises. ``pclk`` must run whenever the core
+runs, since after every core reset the settings transfer that blur waits for comes over ``pclk``.
 
 Requests that meet
 ------------------

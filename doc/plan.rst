@@ -175,8 +175,9 @@ Throughput
      - 16,448
      - one tile per 16,448 cycles, measured with sources always valid, the sink always ready and 8 iterations
 
-Splat leaves 63 cycles of margin, so ``pix_tready`` must stay high across a tile boundary whenever the other buffer is
-free. Blur finishes a buffer well before splat needs it again.
+Splat leaves 63 cycles of margin, so the pixel port must take the next header in the cycle after a tile's last data
+beat whenever a tile buffer is free for it (:doc:`interface`, section "Pixel stream"). Blur finishes a buffer well
+before splat needs it again.
 
 Slice latency
 ~~~~~~~~~~~~~
@@ -189,8 +190,8 @@ backpressure, and ``lum_tready`` counts the beats in flight, so it never depends
 The FIFO writes every beat into its entries and reads them in order into the output register; a beat that finds the
 entries empty and the output register free goes straight into the output register. ``dep_tready`` therefore enables
 only the output register and the read side, never the entries.
-Slice releases a table as soon as the record of its last cell has been read, so the next table's first cell is
-fetched before the next guide tile starts.
+Slice releases a matched table once the record of its last run has been read (:doc:`interface`, section "Tiles and
+tags"), so the next table's first cell is fetched before the next guide tile starts.
 
 A first beat that arrives inside another guide tile (a framing error) ends that tile, and if the tile still holds its
 table, slice releases it. The release leaves slice through a register, which keeps the guide port's paths inside
@@ -202,7 +203,10 @@ words of the cell take 3 cycles to return, and the beat leaves stage 1 when the 
 compare still waits until the next table is shown, which is before the first word returns. A compare that finds a
 newer tag (diff 1 to 7) releases that table as well and discards both reads in flight, so no depth beat is ever made
 from a table that the beat does not belong to. While no table is ready, the beat waits at stage 1 and its depth beat
-follows 7 cycles after a table becomes ready.
+follows 7 cycles after a table becomes ready. Such a beat misses the 7-cycle target by a time that depends on when
+the table's pixel tile arrives, so it has no fixed bound. The testbench's latency figure (``FIGURE slice_latency``)
+and the sign-off goal on it leave these beats out, and the testbench holds each of them to the bound of its table
+instead (run record "Release 1.1 ECO on the release 1.0 layout", section "Testbench of release 1.1").
 
 Memories
 --------
@@ -356,11 +360,11 @@ Settings travel from ``pclk`` to ``clk`` and status from ``clk`` to ``pclk``, ea
 acknowledge handshake whose request and acknowledge pass two-flop synchronizers. The data-hold register of each
 crossing has no reset and loads only when a transfer starts, and it is stable while the request is high.
 
-* Settings: the APB side repeats the transfer whenever the previous one completes, so the core holds a copy of
-  ITERATIONS that is at most about 70 core cycles old. Tile control admits no tile into blur until one transfer has
-  completed since the core's reset. After ``presetn`` the APB side keeps its request low for 4 ``pclk`` cycles and until
-  its synchronized acknowledge is low, so that the core side never captures a request of the old transfer with
-  reloaded data.
+* Settings: the APB side repeats the transfer whenever the previous one completes, so the core's copy of ITERATIONS
+  follows a write within the bound given in :doc:`interface`, section "Registers". Tile control admits no tile into
+  blur until one transfer has completed since the core's reset. After ``presetn`` the APB side keeps its request low
+  for 4 ``pclk`` cycles and until its synchronized acknowledge is low, so that the core side never captures a request
+  of the old transfer with reloaded data.
 * Status: the core side sends the framing and range events that arrived since the last transfer started, and the count
   of released tables. After ``rst_n`` it keeps its request low until the buffer clear has finished (256 cycles, about
   21 ``pclk`` periods) and its synchronized acknowledge is low, so that a capture still under way on the APB side

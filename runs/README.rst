@@ -202,7 +202,8 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      -
      - 327.9 x 205.2 um
      - ``eco1_patch.rst``
-   * - release 1.1 ECO, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` and the latency goal met)
+   * - release 1.1 ECO, whole sign-off, recorded (SIGNOFF PASS, ``frozen`` and the latency goal met, first beats
+       that wait for their table left out)
      - a4139f5
      - sign-off
      - +31.6 ps

@@ -275,7 +275,8 @@ and 1.1 figures are in ``runs/signoff_kyllini_sde.txt`` and ``runs/signoff_kylli
      - at most 7 cycles
      - 5 for every beat of a well-formed stream, and 7 at most over all 11 runs, for first beats inside another
        tile or releasing a table
-     - bench, FIGURE slice_latency of every run (``bench_max_slice_latency``)
+     - bench, FIGURE slice_latency of every run (``bench_max_slice_latency``), which leaves out first beats inside
+       another tile that wait for their table (see `Open items`_)
    * - Standard cells
      - about 50,000 (estimate)
      - 50,943 synthesized and 59,062 placed (release 1.1 59,060, the ECO added 2 delay cells)
@@ -413,7 +414,8 @@ The release run was made on a clean clone of commit 1d07789 and took 60 minutes.
 byte (final DEF as ``runs/release_1.0_final_def.sha256`` records) and ended SIGNOFF PASS for it with 29 checks and
 record 17 of 17. The ECO then rebuilt the release 1.1 layout from the patches, with its final DEF byte-identical to
 the recorded run's, and ended SIGNOFF PASS under the release bars with 30 checks (``frozen``, ``lock``, ``goals``
-with the worst slice latency 7, and record 17 of 17). Every own check passed on both layouts.
+with the worst slice latency 7 over the beats that the figure counts, and record 17 of 17). Every own check passed on
+both layouts.
 
 .. list-table::
    :header-rows: 1

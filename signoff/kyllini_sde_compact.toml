@@ -17,7 +17,8 @@ start = "build/eco2/pnr/final.def"
 keep = ["ports", "pin_order"]
 reason = "the derivative keeps the ports of release 1.3, each on the same edge in the same order, so that the chip's routing to the block keeps its shape"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

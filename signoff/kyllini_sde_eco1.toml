@@ -13,7 +13,8 @@ start = "build/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the cells listed in signoff/kyllini_sde_eco1.removed.toml drove only logic that the patch replaces, and the ECO took them out"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

@@ -18,7 +18,8 @@ start = "build/eco/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the ECO only adds delay cells on scan_en branches, in free sites, and routes their nets"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

@@ -18,7 +18,8 @@ start = "build/eco2/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "the low-power revision takes the slot of release 1.3, so it keeps its outline, pins and pin order"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

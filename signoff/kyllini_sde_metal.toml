@@ -15,7 +15,8 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["V7", "M8", "V8", "M9"]
 reason = "a metal-only ECO rewires spare cells of revision B and routes the changed nets on M2 to M7"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

@@ -13,7 +13,8 @@ start = "build/eco2/pnr/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "spare cells go into free sites with every cell of release 1.3 locked; only fill cells give way and are inserted again around the spares"
 
-# every guide beat, over every bench run, without backpressure
+# guide beats over every bench run without backpressure, leaving out first beats inside a guide tile that wait for
+# their table; the bench holds those to the table's own bound
 [[goal]]
 figure = "bench_max_slice_latency"
 max = 7

@@ -41,6 +41,9 @@ Figures come from each layout's recorded sign-off run (`runs/signoff_*.txt`) and
 of commit 28c9d33, the speed grade on e480ce9, the compact derivative on 97afc1a, revision B1 on 3af2096 and the
 low-power revision on 015e8cc.
 Figures that rest on the SRAM macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
+Every layout has the slice function of release 1.1, so the slice latency of a first guide beat that waits for its
+table is the worst that the release 1.1 bench measured, in its run `+test=tags +seed=10`. That latency depends on when
+the table's pixel tile arrives and has no fixed bound.
 
 | Target | Required | Release 1.3 | Speed grade (1.4) | Compact (1.5) | Revision B1 (1.6) | Low-power (1.7) |
 |---|---|---|---|---|---|---|
@@ -48,7 +51,7 @@ Figures that rest on the SRAM macros' typical-only views (macro timing, power, I
 | Hold at FF and SS, 8 ps uncertainty, `func` and `shift` | slack >= 0 | +2.8 ps FF, +23.5 SS | +9.5, +25.8 ps | +7.3, +18.0 ps | +2.7, +23.3 ps | +9.0, +21.5 ps |
 | Scan shift at 200 MHz, `scan_en` timed | slack >= 0 | setup +600.4 ps, `scan_en` hold +12.7 ps | +509.9, +93.6 ps | +597.1, +37.0 ps | +598.9, +8.5 ps | +601.5, +26.6 ps |
 | Tile rate | at most 16,448 cycles | 16,385 | 16,385 | 16,385 | 16,385 | 16,385 |
-| Slice latency without backpressure | at most 7 cycles | 5, at most 7 | 5, at most 7 | 5, at most 7 | 5, at most 7 | 5, at most 7 |
+| Slice latency without backpressure | at most 7 cycles | 5, at most 7, and 2,665 for a first beat that waits for its table | 5, at most 7, and 2,665 for a first beat that waits for its table | 5, at most 7, and 2,665 for a first beat that waits for its table | 5, at most 7, and 2,665 for a first beat that waits for its table | 5, at most 7, and 2,665 for a first beat that waits for its table |
 | Standard cells | about 50,000 | 59,062 placed | 61,606 placed | 60,606 placed | 59,800 placed, 738 of them spare | 63,140, 738 spare |
 | Outline | 1.6:1 at 52% (compact: 65%, at most 57,600 um2) | 334.8 x 209.52 um | as release 1.3 | 300.024 x 187.92 um | as release 1.3 | as release 1.3 |
 | Static IR drop per rail, TT | at most 3% | 1.75%, 1.53% | 1.98%, 1.62% | 1.77%, 1.70% | 1.75%, 1.53% | 1.48%, 1.01% |
@@ -70,8 +73,9 @@ Figures that rest on the SRAM macros' typical-only views (macro timing, power, I
   ([signoff/pending](signoff/pending)).
 - Revisions B and B1 keep release 1.3's hold at FF (2.7 ps); spare flip-flops on clock leaves cost setup at SS (+25.2
   against +31.6 ps). B1's `[frozen]` table holds V7 to M9, since M1 takes each new V1 via.
-- The first APB access after `presetn` takes about two wait states in simulation, where the
-  [interface](doc/interface.rst) says none. DEPTH_STALL's set-over-clear rule is caught by one run.
+- A first guide beat taken inside another guide tile while no result table is ready is answered 7 cycles after that
+  table is ready, past the 7-cycle slice latency ([signoff/pending](signoff/pending)).
+- DEPTH_STALL's set-over-clear rule is caught by one run.
 - The compact derivative holds 7.3 ps at FF and fills its east pin channel to 61% ([Design
   review](doc/design_review.rst), C1, C2 and C4); the speed grade meets setup at SS by 1.9 ps.
 - Control mutants 90 (`slice.head_record`) and, on the low-power revision, 96 (a tile-control buffer state)
