@@ -362,7 +362,7 @@ def test_vectors_files_agree(tmp_path):
 
 def test_every_case_file_renders(tmp_path):
     cases = sorted((REPOSITORY / "tests" / "cases").glob("*.json"))
-    assert len(cases) == 9
+    assert len(cases) == 10
     for case in cases:
         result = vectors.render(case, tmp_path / case.stem, C)
         assert result.tables_left == 0 and not result.problems
