@@ -19,9 +19,11 @@ include tools/compact.mk
 include tools/spare.mk
 include tools/metal.mk
 include tools/lp.mk
+include tools/fix.mk
 
 .PHONY: cell-kinds help vectors model-test bench eco-bench metal-ci eco-frozen-check lint ci early placed-check signoff \
-	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 spare-checks spare-report spare-report-fault \
+	signoff-1.0 signoff-1.1 signoff-1.3 signoff-1.4 signoff-1.5 signoff-1.6 signoff-1.7 signoff-1.8 \
+	signoff-b signoff-b1 lp-signoff spare-checks spare-report spare-report-fault \
 	spare-scan-en metal-checks metal-spare-report metal-scan-en metal-views metal-views-check metal-views-doc metal-views-spef \
 	eco2-checks eco2-added-check eco2-slack-compare eco2-views eco2-views-check \
 	eco2-views-doc eco2-views-spef eco-checks eco-proofs eco-views eco-views-check eco-views-doc eco-views-spef views views-check views-doc \
@@ -89,9 +91,10 @@ eco-bench: vectors eco-sources
 metal-ci: vectors metal-sources
 	signoff run $(METAL_CONFIG) --only lock,design,bench -j 8 --out build/signoff_metal_ci
 
-ci: model-test bench eco-bench metal-ci synth equivalence pnr-place pnr-gate early placed-check fast-equivalence \
+ci: model-test bench eco-bench synth equivalence pnr-place pnr-gate early placed-check fast-equivalence \
 	fast-gate fast-early fast-placed-check compact-equivalence compact-gate compact-early compact-placed-check \
-	lp-bench lp-equivalence lp-gate lp-early lp-placed-check
+	b1fix-bench b1fix-equivalence b1fix-gate b1fix-early b1fix-placed-check \
+	lpfix-bench lpfix-equivalence lpfix-gate lpfix-early lpfix-placed-check
 
 # every result from a clean checkout: release 1.0 from RTL to GDS, then the release 1.1 ECO on its layout, each
 # followed by the sign-off command and the project's own checks. The own checks run after a failing verdict too,
@@ -104,7 +107,9 @@ FAST_SIGNOFF_REPORT = build/signoff/kyllini_sde_fast/report.json
 COMPACT_SIGNOFF_REPORT = build/signoff/kyllini_sde_compact/report.json
 SPARE_SIGNOFF_REPORT = build/signoff/kyllini_sde_spare/report.json
 METAL_SIGNOFF_REPORT = build/signoff/kyllini_sde_metal/report.json
-LP_SIGNOFF_REPORT = build/signoff/kyllini_sde_lp/report.json
+LP_SIGNOFF_REPORT = build/signoff/$(LP_NAME)/report.json
+B1_FIX_SIGNOFF_REPORT = build/signoff/kyllini_sde_b1_fix/report.json
+LP_FIX_SIGNOFF_REPORT = build/signoff/kyllini_sde_lp_fix/report.json
 # --release for the release runs
 SIGNOFF_ARGS ?=
 verdict = $$($(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' $(1) 2>/dev/null)
@@ -115,7 +120,8 @@ signoff: vectors
 	echo "make signoff: release 1.0 $(call verdict,$(SIGNOFF_REPORT)), release 1.1 $(call verdict,$(ECO_SIGNOFF_REPORT)),"\
 	  "release 1.3 $(call verdict,$(ECO2_SIGNOFF_REPORT)), release 1.4 $(call verdict,$(FAST_SIGNOFF_REPORT)),"\
 	  "release 1.5 $(call verdict,$(COMPACT_SIGNOFF_REPORT)), revision B $(call verdict,$(SPARE_SIGNOFF_REPORT)),"\
-	  "revision B1 $(call verdict,$(METAL_SIGNOFF_REPORT)), release 1.7 $(call verdict,$(LP_SIGNOFF_REPORT))"; \
+	  "release 1.8 revision B1 $(call verdict,$(B1_FIX_SIGNOFF_REPORT)),"\
+	  "release 1.8 low-power revision $(call verdict,$(LP_FIX_SIGNOFF_REPORT))"; \
 	exit $$status
 
 # The levels built on release 1.3 are signed off two at a time, each stream one level after the other with its own
@@ -125,10 +131,11 @@ signoff: vectors
 signoff-after-1.3: signoff-stream-fast signoff-stream-compact
 
 signoff-stream-fast:
-	status=0; $(MAKE) -j 1 signoff-1.4 || status=1; $(MAKE) -j 1 signoff-1.6 || status=1; exit $$status
+	status=0; $(MAKE) -j 1 signoff-1.4 || status=1; $(MAKE) -j 1 signoff-b || status=1; \
+	$(MAKE) -j 1 lp-signoff $(B1_FIX) || status=1; exit $$status
 
 signoff-stream-compact:
-	status=0; $(MAKE) -j 1 signoff-1.5 || status=1; $(MAKE) -j 1 signoff-1.7 || status=1; exit $$status
+	status=0; $(MAKE) -j 1 signoff-1.5 || status=1; $(MAKE) -j 1 lp-signoff $(LP_FIX) || status=1; exit $$status
 
 signoff-1.0: vectors
 	$(MAKE) synth
@@ -194,8 +201,13 @@ signoff-1.5: vectors
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # Release 1.6: revision B, spare cells in the release 1.3 layout, and revision B1, the metal-only ECO on it; each
-# signed off with its own configuration and followed by the own checks, the spare report among them
-signoff-1.6: vectors
+# signed off with its own configuration and followed by the own checks, the spare report among them. Release 1.8
+# lays out revision B1 afresh, so make signoff runs revision B alone.
+signoff-1.6:
+	$(MAKE) signoff-b
+	$(MAKE) signoff-b1
+
+signoff-b: vectors
 	$(MAKE) eco-sources eco-synth
 	$(MAKE) eco-final
 	$(MAKE) eco2-final
@@ -206,6 +218,8 @@ signoff-1.6: vectors
 	verdict=$(call verdict,$(SPARE_SIGNOFF_REPORT)); \
 	echo "make signoff-1.6: revision B verdict $${verdict:-missing in $(SPARE_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
+
+signoff-b1: vectors
 	$(MAKE) metal-sources metal-synth
 	$(MAKE) metal-final metal-timing metal-layout-image
 	rm -f $(METAL_SIGNOFF_REPORT)
@@ -216,8 +230,15 @@ signoff-1.6: vectors
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # release 1.7: the low-power revision from its own synthesis and layout, signed off with its own configuration and
-# followed by the own checks, the spare report among them
-signoff-1.7: vectors
+# followed by the own checks, the spare report among them; release 1.8: revision B1 and the low-power revision with
+# the pixel-port repair, the same way
+signoff-1.7:
+	$(MAKE) lp-signoff
+
+signoff-1.8:
+	status=0; $(MAKE) lp-signoff $(B1_FIX) || status=1; $(MAKE) lp-signoff $(LP_FIX) || status=1; exit $$status
+
+lp-signoff: vectors
 	$(MAKE) eco-sources eco2-final
 	$(MAKE) lp-synth lp-equivalence
 	$(MAKE) lp-final lp-timing lp-layout-image
@@ -225,7 +246,7 @@ signoff-1.7: vectors
 	signoff run $(LP_CONFIG) -j 8 $(SIGNOFF_ARGS); status=$$?; \
 	$(MAKE) -k lp-checks lp-spare-report lp-spare-report-fault lp-scan-en; checks=$$?; \
 	verdict=$(call verdict,$(LP_SIGNOFF_REPORT)); \
-	echo "make signoff-1.7: verdict $${verdict:-missing in $(LP_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
+	echo "make lp-signoff $(LP_NAME): verdict $${verdict:-missing in $(LP_SIGNOFF_REPORT)}, sign-off exit $$status, own checks exit $$checks"; \
 	test "$$verdict" = PASS -a $$status -eq 0 -a $$checks -eq 0
 
 # hand-off views of revision B1, with scan_en timed in shift as in release 1.3, and its pins held to release 1.3's
@@ -343,6 +364,21 @@ eco-proofs: eco-sources
 	for entry in $(filter-out build formal rtl tb,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(ECO_PROOFS_TREE)/$$entry; done
 	cp -r formal $(ECO_SRC)/rtl $(ECO_SRC)/tb $(ECO_PROOFS_TREE)/
 	$(MAKE) -C $(ECO_PROOFS_TREE) proofs
+
+# the same on the sources of a revision built by tools/lp.mk (b1fix-proofs, lpfix-proofs), with its patches to the
+# proofs' own files
+.PHONY: lp-proofs
+LP_FORMAL_PATCHES ?=
+
+lp-proofs: lp-sources
+	rm -rf $(LP_DIR)/proofs
+	mkdir -p $(LP_DIR)/proofs/build
+	for entry in $(filter-out build formal rtl tb,$(wildcard *)); do ln -s $(CURDIR)/$$entry $(LP_DIR)/proofs/$$entry; done
+	cp -r formal $(LP_SRC)/rtl $(LP_SRC)/tb $(LP_DIR)/proofs/
+	for change in $(LP_FORMAL_PATCHES); do \
+	  patch -p1 --no-backup-if-mismatch -d $(LP_DIR)/proofs < $$change || exit 1; \
+	done
+	$(MAKE) -C $(LP_DIR)/proofs proofs
 
 # the own checks on the ECO layout; the floorplan, and so its utilization, is that of release 1.0
 eco-checks: $(ECO_PNR_DIR)/final.lef $(ECO_PNR_DIR)/final.spef
