@@ -14,6 +14,21 @@ kyllini_sde,setup_slack_ns,0.031635
 kyllini_sde,synth_cells,51092
 kyllini_sde,timed_endpoints,75890
 kyllini_sde,wire_length_um,810174
+kyllini_sde_b1_fix,bench_slice_latency,5
+kyllini_sde_b1_fix,bench_tile_cycles,16385
+kyllini_sde_b1_fix,cell_area_um2,10930.1
+kyllini_sde_b1_fix,core_area_um2,67282.6
+kyllini_sde_b1_fix,die_area_um2,70147.3
+kyllini_sde_b1_fix,excepted_endpoints,128
+kyllini_sde_b1_fix,exceptions,33
+kyllini_sde_b1_fix,hold_slack_ns,0.01024
+kyllini_sde_b1_fix,max_delays_ns,0.84
+kyllini_sde_b1_fix,period_ns,0.8417
+kyllini_sde_b1_fix,power_mw,85.6355
+kyllini_sde_b1_fix,setup_slack_ns,0.021826
+kyllini_sde_b1_fix,synth_cells,50997
+kyllini_sde_b1_fix,timed_endpoints,93894
+kyllini_sde_b1_fix,wire_length_um,825457
 kyllini_sde_compact,bench_slice_latency,5
 kyllini_sde_compact,bench_tile_cycles,16385
 kyllini_sde_compact,cell_area_um2,10899.5
@@ -89,6 +104,21 @@ kyllini_sde_lp,setup_slack_ns,0.022843
 kyllini_sde_lp,synth_cells,51139
 kyllini_sde_lp,timed_endpoints,94161
 kyllini_sde_lp,wire_length_um,828105
+kyllini_sde_lp_fix,bench_slice_latency,5
+kyllini_sde_lp_fix,bench_tile_cycles,16385
+kyllini_sde_lp_fix,cell_area_um2,11086.1
+kyllini_sde_lp_fix,core_area_um2,67282.6
+kyllini_sde_lp_fix,die_area_um2,70147.3
+kyllini_sde_lp_fix,excepted_endpoints,124
+kyllini_sde_lp_fix,exceptions,33
+kyllini_sde_lp_fix,hold_slack_ns,0.009242
+kyllini_sde_lp_fix,max_delays_ns,0.84
+kyllini_sde_lp_fix,period_ns,0.8417
+kyllini_sde_lp_fix,power_mw,60.9582
+kyllini_sde_lp_fix,setup_slack_ns,0.018744
+kyllini_sde_lp_fix,synth_cells,50797
+kyllini_sde_lp_fix,timed_endpoints,93986
+kyllini_sde_lp_fix,wire_length_um,835365
 kyllini_sde_metal,bench_slice_latency,5
 kyllini_sde_metal,bench_tile_cycles,16385
 kyllini_sde_metal,cell_area_um2,10830.3
