@@ -249,6 +249,47 @@ view, and its clock insertion delay, are:
 The Liberty views' earliest ``clk`` insertion at SS reads 3.5 ps later than the netlist's, and setup at FF in
 ``func`` 1.4 ps below sign-off, both outside the readback's tolerances (``signoff/pending``).
 
+Pixel-port repair (release 1.8)
+-------------------------------
+
+Release 1.8 lays out revision B1 (``kyllini_sde_b1_fix``) and the low-power revision (``kyllini_sde_lp_fix``) afresh
+with the pixel-port repair (``runs/pixel_port.rst``). These two are the revisions to integrate. A header is taken only
+when it can start its tile at once, and the data beats of a started tile are never held off (:doc:`interface`,
+section "Pixel stream"). Releases 1.0 to 1.7, revision B and the layouts of B1 and the low-power revision in releases
+1.6 and 1.7 take a header after a tile's last data beat whatever the buffers hold, and then hold its data beats until
+blur frees a buffer. After a header that ends a tile they hold a data beat for one or two cycles.
+
+What stays the same: the function, the register map (REVISION reads 1 in B1 and 0 in the low-power revision), the
+latency and tile rate, the outline, every pin's shape, edge, layer and order, the supply straps on M9, the reserved M7
+bands, the 16 scan chains and their ports, the clock ports, the port budgets and the constraints of release 1.3. The
+sign-off configurations hold ports, pins, pin order and outline frozen against release 1.3.
+
+What changes for the chip:
+
+* ``pix_tready``, as above. A source that presents beats back to back now sees at most the header wait, never a data
+  beat.
+* B1's ``func`` constraints, which are the release constraints again (``constraints/kyllini_sde.func.sdc``), since no
+  spare flip-flop holds the status crossing's bit 19 any more.
+* the GDS, netlist, SPEF and Liberty views, which are new. They are made by ``make b1fix-views`` and
+  ``make lpfix-views`` into ``build/b1_fix/views`` and ``build/lp_fix/views`` and read back by ``make b1fix-views-check``
+  and ``make lpfix-views-check``.
+* the scan chains, whose order is new; a tester pattern must be generated from each revision's netlist.
+
+The worst slack of each port group in ``func``, from the flat view and, in parentheses, from the Liberty view, and
+the clock insertion delay, are for revision B1:
+
+.. include:: views_b1_fix/port_timing.inc
+
+.. include:: views_b1_fix/insertion.inc
+
+and for the low-power revision:
+
+.. include:: views_lp_fix/port_timing.inc
+
+.. include:: views_lp_fix/insertion.inc
+
+Both readbacks pass every item (``runs/views_readback.rst``, Release 1.8).
+
 Pins
 ----
 
@@ -562,6 +603,8 @@ Known limits
 - A first guide beat that arrives inside another guide tile while no result table is ready waits, with ``lum_tready``
   low, until a table is ready, and its depth beat follows 7 cycles after that (:doc:`interface`, section "Depth
   stream"). A stitcher that aligns depth to luma on a fixed delay loses that alignment for such a tile.
+- The pixel port of every layout before release 1.8 takes a header with no free buffer after a tile's last data
+  beat, and then holds that tile's data beats (see `Pixel-port repair (release 1.8)`_).
 - The Liberty views leave out the exceptions with ``-through`` or ``-to``, so the crossings' bounds are not in the
   model, and the resets' bound is the chip constraint under `Clocks and resets`_. The model may be tighter than the
   block at the crossings.

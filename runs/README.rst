@@ -467,6 +467,26 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``release_1.7_run.txt``, ``releases.rst``
+   * - revision B1 with the pixel-port repair, laid out afresh with spare groups; whole sign-off, recorded (SIGNOFF PASS)
+     - fcada48
+     - sign-off
+     - +21.8 ps
+     - 0
+     - +10.2 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_b1_fix.txt``, ``pixel_port.rst``
+   * - low-power revision with the pixel-port repair, laid out afresh with spare groups; whole sign-off, recorded (SIGNOFF PASS, ``goals`` with 61.0 mW at the workload, an estimate)
+     - fcada48
+     - sign-off
+     - +18.7 ps
+     - 0
+     - +9.2 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``signoff_kyllini_sde_lp_fix.txt``, ``pixel_port.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

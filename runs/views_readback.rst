@@ -390,3 +390,41 @@ the parasitics. The readback allows 1.0 ps there. The earliest ``clk`` insertion
 ps later than the netlist's, where 3.0 ps are allowed, and the latest agrees within 0.3 ps. Neither cause was traced
 further, and both stand in ``signoff/pending``. A first readback failed the same three items and the comparison with
 ``doc/views_lp``, which ``make lp-views-doc`` then wrote.
+
+Release 1.8
+-----------
+
+``make b1fix-views b1fix-views-check b1fix-views-doc b1fix-views-spef`` (8 threads) on revision B1's layout of commit
+fcada48, against its recorded run (``--record-name kyllini_sde_b1_fix``). The views are made from the release
+``func`` constraints and release 1.3's shift constraints, which time ``scan_en``, and the readback requires release
+1.3's outline and signal pins in the LEF. The readback ended::
+
+    PASS LEF outline and signal pins equal build/eco2/views/kyllini_sde.lef's: 215 pins against 215, 0 differ []
+    PASS worst setup as in the recorded sign-off run, ss.func: views 21.826 ps, runs/signoff_kyllini_sde_b1_fix.txt 21.826 ps
+    PASS worst setup as in the recorded sign-off run, ff.func: views 159.318 ps, runs/signoff_kyllini_sde_b1_fix.txt 159.760 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 10.240 ps, runs/signoff_kyllini_sde_b1_fix.txt 10.240 ps
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 2871.671 ps, hold 60.816 ps at block/scan_en
+    PASS views readback: 59 items passed, 16 noted
+
+The first readback failed only its last step, the comparison with ``doc/views_b1_fix``, which ``make b1fix-views-doc``
+then wrote; the comparison then passed (``PASS views doc: tables match 8 files in doc/views_b1_fix``).
+``make b1fix-views-spef`` found the hand-off SPEF equal to the recorded run's extraction (641,318 resistors each, no
+net over 5% apart).
+
+``make lpfix-views lpfix-views-check lpfix-views-doc lpfix-views-spef`` on the low-power revision's layout of the same
+commit, against ``--record-name kyllini_sde_lp_fix``, with the same constraints and LEF comparison. The readback
+ended::
+
+    PASS LEF outline and signal pins equal build/eco2/views/kyllini_sde.lef's: 215 pins against 215, 0 differ []
+    PASS worst setup as in the recorded sign-off run, ss.func: views 18.744 ps, runs/signoff_kyllini_sde_lp_fix.txt 18.744 ps
+    PASS worst setup as in the recorded sign-off run, ff.func: views 160.134 ps, runs/signoff_kyllini_sde_lp_fix.txt 160.650 ps
+    PASS worst hold as in the recorded sign-off run, ff.func: views 9.242 ps, runs/signoff_kyllini_sde_lp_fix.txt 9.242 ps
+    PASS clk insertion of the Liberty view against the netlist, ss.func: view 185.83 to 312.81 ps (tree arcs at 42.0 ps slew, derated 0.95 and 1.05, and the driving cell), netlist 183.66 to 313.25 ps
+    PASS scan_en meets its budget in the Liberty view, ff.shift: setup 3290.553 ps, hold 63.295 ps at block/scan_en
+    PASS views readback: 59 items passed, 16 noted
+
+The two items that the release 1.7 layout missed pass on this layout: FF setup in ``func`` reads 0.52 ps below
+sign-off, and the earliest ``clk`` insertion of the Liberty view at SS 2.17 ps later than the netlist's. Neither
+cause on the release 1.7 layout was traced, so its rows stay in ``signoff/pending``. As for B1, the first readback
+failed only the comparison with ``doc/views_lp_fix``, which passed once ``make lpfix-views-doc`` had written it, and
+``make lpfix-views-spef`` found the hand-off SPEF equal to the recorded run's extraction (649,824 resistors each).
