@@ -487,6 +487,16 @@ figures of its logs. Figures that involve the SRAM macros rest on their typical-
      - 0
      - 327.9 x 205.2 um
      - ``signoff_kyllini_sde_lp_fix.txt``, ``pixel_port.rst``
+   * - release 1.8 release run, ``make signoff-1.8 SIGNOFF_ARGS=--release`` on a clean clone, releases 1.0 to 1.3 and both release 1.8 layouts (SIGNOFF PASS twice, record compared, layouts byte-identical)
+     - 2386535
+     - sign-off
+     - +21.8 ps, +18.7 ps
+     - 0
+     - +10.2 ps, +9.2 ps
+     -
+     - 0
+     - 327.9 x 205.2 um
+     - ``release_1.8_run.txt``, ``releases.rst``
 
 The two control mutants that survive the bench, both proved equivalent by ``make proofs``, are described in
 ``mutants_survivors.rst``, and the skid entry of slice stage 1, which could never load and was removed at commit

@@ -131,8 +131,12 @@ ports, pins, pin order and outline, as the low-power revision's does. The metal-
 (``tools/metal.mk``, ``flow/scripts/metal_eco.tcl``, ``eco/metal_change.tsv``) and the release 1.7 layout stay in the
 tree and run with ``make signoff-b1`` and ``make signoff-1.7``, outside ``make signoff`` and CI.
 
+Views were made and read back for both layouts, every item passing (``views_readback.rst``, Release 1.8).
+
 Not run
 -------
 
-- The hand-off views of the two layouts and their readback were not made.
 - The sign-off ``rtl`` check of the low-power revision against the release 1.1 sources was not run again.
+- The release run was ``make signoff-1.8 SIGNOFF_ARGS=--release`` on a clean clone (``release_1.8_run.txt``), which
+  rebuilt both layouts byte for byte and signed both off; the whole ``make signoff`` of all eight levels was not run,
+  and the clone was not beside the lock folder, so sign-off's ``lock`` check was not applicable there.
