@@ -6,7 +6,8 @@ Releases 1.1 and 1.3 are ECOs on the routed layout of the release before, and re
 views. Release 1.4 adds a speed grade, ``kyllini_sde_fast``, in the outline and pins of release 1.3, and release 1.5 a
 compact derivative, ``kyllini_sde_compact``, in a smaller outline with release 1.3's pin order. Release 1.6 adds spare cells to the release 1.3 layout (revision B, ``kyllini_sde_spare``) and
 a metal-only functional change on them (revision B1, ``kyllini_sde_metal``), and release 1.7 a low-power revision,
-``kyllini_sde_lp``, in release 1.3's outline and pins. A release run is
+``kyllini_sde_lp``, in release 1.3's outline and pins. Release 1.8 lays out revision B1 and the low-power revision
+afresh with the pixel-port repair (``kyllini_sde_b1_fix``, ``kyllini_sde_lp_fix``). A release run is
 ``make signoff SIGNOFF_ARGS=--release`` on a clean clone beside the lock, with an empty build folder and HOME.
 Figures that rest on the fakeram macros' typical-only views (macro timing, power, IR drop, leakage) are estimates.
 
@@ -18,6 +19,11 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - Change
      - Release run
      - Outcome
+   * - 1.8
+     - 400a8de
+     - revision B1 and the low-power revision with the pixel-port repair, laid out afresh
+     - clean clone of 2386535, ``make signoff-1.8`` only, 91 minutes
+     - SIGNOFF PASS for both release 1.8 levels, layouts byte-identical
    * - 1.7
      - 4d7ab00
      - low-power revision ``kyllini_sde_lp``: 39 more clock gates, laid out afresh with spare groups, 60.9 mW at the
@@ -61,6 +67,28 @@ Figures that rest on the fakeram macros' typical-only views (macro timing, power
      - layout of the RTL
      - clean clone of ef73bbd, 26 minutes
      - SIGNOFF PASS, layout byte-identical
+
+Release 1.8
+-----------
+
+Release 1.8 is commit 400a8de, which holds every one of its files and the record of its release run. It repairs the pixel port of revision B1 and of the low-power revision
+(:doc:`pixel_port`): a header is taken only when it can start its tile at once (:doc:`../doc/interface`, section "Pixel
+stream"). Both revisions are the release 1.1 sources with their own patch and ``eco/pixel_port_rtl.patch``, laid out
+afresh by the rules of ``tools/fix.mk`` in release 1.3's outline and pins. Their bench is that of release 1.7 and of
+revision B1 with a pixel-port run after each twelfth run (``eco/pixel_port_tb.patch``), which fails on the sources
+without the repair. The whole runs of ``make signoff-1.8 SIGNOFF_ARGS=--record`` on the layouts of commit fcada48 ended
+SIGNOFF PASS, with ``frozen`` keeping ports, pins, pin order and outline against release 1.3
+(``signoff_kyllini_sde_b1_fix.txt``, ``signoff_kyllini_sde_lp_fix.txt``), and every own check passed. ``make signoff``
+now builds these two levels in place of the metal-only ECO of revision B1 and of the release 1.7 layout.
+Both layouts' views read back with every item passing (:doc:`views_readback`, Release 1.8).
+
+The release run, ``make signoff-1.8 SIGNOFF_ARGS=--release`` on a clean clone of commit 2386535 with an empty build
+folder and HOME, built releases 1.0 to 1.3 and both release 1.8 layouts and signed the two levels off in 91 minutes
+(``release_1.8_run.txt``). Both final DEFs are byte-identical to their recorded hashes
+(``release_1.8_b1_fix_final_def.sha256``, ``release_1.8_lp_fix_final_def.sha256``), both ended SIGNOFF PASS with
+``record`` passing 17 of 17 items, and every own check passed. The clone was not beside the lock folder, so the
+``lock`` check was not applicable there; it passed in the recorded runs. The whole ``make signoff`` of all eight levels
+was not run for this release.
 
 Release 1.7
 -----------
