@@ -253,11 +253,11 @@ Pixel-port repair (release 1.8)
 -------------------------------
 
 Release 1.8 lays out revision B1 (``kyllini_sde_b1_fix``) and the low-power revision (``kyllini_sde_lp_fix``) afresh
-with the pixel-port repair (``runs/pixel_port.rst``). These two are the revisions to integrate. A header is taken only
-when it can start its tile at once, and the data beats of a started tile are never held off (:doc:`interface`,
-section "Pixel stream"). Releases 1.0 to 1.7, revision B and the layouts of B1 and the low-power revision in releases
-1.6 and 1.7 take a header after a tile's last data beat whatever the buffers hold, and then hold its data beats until
-blur frees a buffer. After a header that ends a tile they hold a data beat for one or two cycles.
+with the pixel-port repair (``runs/pixel_port.rst``). These two are the revisions to integrate. Their pixel port follows
+the rules of :doc:`interface`, section "Pixel stream", including the case of a header inside a tile. Releases 1.0 to
+1.7, revision B and the layouts of B1 and the low-power revision in releases 1.6 and 1.7 take a header after a tile's
+last data beat whatever the buffers hold, and then hold its data beats until blur frees a buffer. After a header that
+ends a tile they hold a data beat for one or two cycles.
 
 What stays the same: the function, the register map (REVISION reads 1 in B1 and 0 in the low-power revision), the
 latency and tile rate, the outline, every pin's shape, edge, layer and order, the supply straps on M9, the reserved M7
@@ -267,7 +267,7 @@ sign-off configurations hold ports, pins, pin order and outline frozen against r
 What changes for the chip:
 
 * ``pix_tready``, as above. A source that presents beats back to back now sees at most the header wait, never a data
-  beat.
+  beat, except after a header inside a tile (a framing error) that finds no buffer free.
 * B1's ``func`` constraints, which are the release constraints again (``constraints/kyllini_sde.func.sdc``), since no
   spare flip-flop holds the status crossing's bit 19 any more.
 * the GDS, netlist, SPEF and Liberty views, which are new. They are made by ``make b1fix-views`` and

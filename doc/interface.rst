@@ -213,12 +213,12 @@ A pixel tile is one header beat followed by 16,384 pixel beats in raster order. 
 ``pix_tlast`` is 1 on beat 16,383 and 0 elsewhere. The right image arrives already shifted by B, so candidate d
 compares left pixel x with right pixel x - d of the same row.
 
-A header is taken only when it can start its tile at once, that is when a tile buffer is free that no earlier header
-has claimed. Inside a tile ``pix_tready`` is 1 in every cycle, so the data beats of a started tile are never held off.
-After a tile's last data beat (``pix_tlast``, or beat 16,383), and after a core reset once the 256-cycle buffer clear
-has ended, ``pix_tready`` is 1 exactly while a buffer is free for the next header. A header with no free buffer
-therefore waits on the bus with ``pix_tready`` = 0, and ``pix_tready`` stays 1 across a tile boundary when the other
-buffer is free. While a buffer is free, a tile of one header and 16,384 data beats takes 16,385 cycles.
+Outside a tile, a header is taken only when it can start its tile at once, that is when a tile buffer is free that no
+earlier header has claimed. Inside a tile ``pix_tready`` is 1 in every cycle, so the data beats of a started tile are
+never held off. After a tile's last data beat (``pix_tlast``, or beat 16,383), and after a core reset once the 256-cycle
+buffer clear has ended, ``pix_tready`` is 1 exactly while a buffer is free for the next header. A header with no free
+buffer therefore waits on the bus with ``pix_tready`` = 0, and ``pix_tready`` stays 1 across a tile boundary when the
+other buffer is free. While a buffer is free, a tile of one header and 16,384 data beats takes 16,385 cycles.
 ``pix_tready`` is 0 during a core reset and the buffer clear after it.
 
 A header inside a tile is a framing error, and it is taken like the data beat that was due. It ends that tile and, if

@@ -72,7 +72,7 @@ Release 1.8
 -----------
 
 Release 1.8 is commit 400a8de, which holds every one of its files and the record of its release run. It repairs the pixel port of revision B1 and of the low-power revision
-(:doc:`pixel_port`): a header is taken only when it can start its tile at once (:doc:`../doc/interface`, section "Pixel
+(:doc:`pixel_port`): outside a tile, a header is taken only when it can start its tile at once (:doc:`../doc/interface`, section "Pixel
 stream"). Both revisions are the release 1.1 sources with their own patch and ``eco/pixel_port_rtl.patch``, laid out
 afresh by the rules of ``tools/fix.mk`` in release 1.3's outline and pins. Their bench is that of release 1.7 and of
 revision B1 with a pixel-port run after each twelfth run (``eco/pixel_port_tb.patch``), which fails on the sources

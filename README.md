@@ -18,18 +18,18 @@ Every release below is signed off and builds at its commit. [Releases](runs/rele
 [Runs](runs/README.rst) every layout run.
 
 **Release 1.8** (commit 400a8de) repairs the pixel port of revision B1 and of the low-power revision ([Pixel-port
-repair](runs/pixel_port.rst)). A header is now taken only when it can start its tile at once, so no data beat of a
-started tile is held off ([interface](doc/interface.rst), "Pixel stream"). A header inside a tile, a framing error, is
-still taken at once and, with no buffer free, waits in the input register while its data beats wait on the bus. Both revisions are the release 1.1 sources
-with their own patch and `eco/pixel_port_rtl.patch`, laid out afresh in release 1.3's outline and pins with spare
-groups. Their recorded sign-off runs ended SIGNOFF PASS with every own check passing
-(`runs/signoff_kyllini_sde_b1_fix.txt`, `runs/signoff_kyllini_sde_lp_fix.txt`), and their views read back with every
-item passing. The low-power revision draws 61.0 mW at the workload against its limit of 72.2 mW, an estimate. A new
-bench run fails on the sources without the repair. `make signoff-1.8 SIGNOFF_ARGS=--release` on a clean clone rebuilt
-both layouts byte for byte and signed both off (`runs/release_1.8_run.txt`); the whole `make signoff` of all eight
-levels was not run for this release. `make signoff` builds these two levels in place of the metal-only ECO of revision
-B1 and of the release 1.7 layout, whose rules ran in the release run of release 1.7 (commit 4d7ab00) and now run alone as `make signoff-b1`
-and `make signoff-1.7`. Every earlier release carries the pixel-port fault.
+repair](runs/pixel_port.rst)). Outside a tile, a header is now taken only when it can start its tile at once, so no data
+beat of a started tile is held off ([interface](doc/interface.rst), "Pixel stream"). A header inside a tile, a framing
+error, is still taken at once and, with no buffer free, waits in the input register while its data beats wait on the
+bus. Both revisions are the release 1.1 sources with their own patch and `eco/pixel_port_rtl.patch`, laid out afresh in
+release 1.3's outline and pins with spare groups. Their recorded sign-off runs ended SIGNOFF PASS with every own check
+passing (`runs/signoff_kyllini_sde_b1_fix.txt`, `runs/signoff_kyllini_sde_lp_fix.txt`), and their views read back with
+every item passing. The low-power revision draws 61.0 mW at the workload against its limit of 72.2 mW, an estimate. A
+new bench run fails on the sources without the repair. `make signoff-1.8 SIGNOFF_ARGS=--release` on a clean clone
+rebuilt both layouts byte for byte and signed both off (`runs/release_1.8_run.txt`); the whole `make signoff` of all
+eight levels was not run for this release. `make signoff` builds these two levels in place of the metal-only ECO of
+revision B1 and of the release 1.7 layout, whose rules ran in the release run of release 1.7 (commit 4d7ab00) and now
+run alone as `make signoff-b1` and `make signoff-1.7`. Every earlier release carries the pixel-port fault.
 
 - **1.7** (4d7ab00): the low-power revision `kyllini_sde_lp`, 39 more clock gates on the macros, splat bins, decide
   and the depth FIFO, 60.9 mW at the workload, an estimate ([Power recovery](runs/power_recovery.rst)).
